@@ -1,0 +1,655 @@
+Sangamon-ILKN specification
+===========================
+
+Sangamon-ILKN is an Interlaken-style bridge between the chiplet fabric and one
+die-to-die PHY. It takes 128-bit AXI4-Stream packets tagged with a channel,
+queues them per channel in SRAM banks, and sends them as bursts over eight
+16-bit source-synchronous lanes. The receive path mirrors it: it captures the
+lanes, aligns them, checks the bursts and reassembles them per channel before
+the fabric takes them. The block is one flat level, ``ilkn_bridge``, built in
+ASAP7 for an 889 ps core clock.
+
+This document is the specification from which the RTL, the reference model
+and the testbench are written. The ports and registers are specified in the
+interface specification. Figures that rest on the typical-only SRAM models
+are estimates.
+
+Parameters
+----------
+
+``CHANNELS`` sets the number of channels and is 64. It may lie between 48 and
+96. Channel ``CHANNELS-1`` is the configuration channel, so ``CHANNELS-1``
+data channels cross the link. The channel tag on both fabric streams is
+``CHANNEL_BITS = $clog2(CHANNELS)`` wide, which is 6 bits for 33 to 64
+channels and 7 bits above 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``CHANNELS``
+     - 64
+     - channels, including the configuration channel
+   * - ``PAGES``
+     - 4
+     - calendar pages of 16 channels, ``ceil(CHANNELS/16)``
+   * - ``BLOCKS``
+     - 128
+     - blocks per direction, each of 16 beats
+   * - ``LANES``
+     - 8
+     - PHY lanes, 16 bits each, in groups a (lanes 0 to 3) and b (4 to 7)
+   * - ``FAST_HOLD``
+     - 64 cycles
+     - shortest time that a fast XOFF holds its channel off
+   * - ``GRANT_TO_CREDIT``
+     - 2 cycles
+     - from a grant to the credit that it returns to its channel
+
+Link format
+-----------
+
+Words and blocks
+~~~~~~~~~~~~~~~~
+
+The link carries 64-bit words. Each word is sent on one lane as a 67-bit
+block. Bits 63:0 hold the word, bits 65:64 the header and bit 66 the
+inversion flag. A header of ``01`` marks a data word and ``10`` a control
+word. The other two header values never occur on a good lane and count as
+header errors.
+
+The transmitter inverts bits 63:0 when that keeps the running disparity of
+the lane small, and sets bit 66 when it does. It keeps a running disparity per
+lane (ones minus zeros of the 67-bit blocks sent so far, saturated at plus and
+minus 127). A block is inverted when the disparity of its bits 63:0 and the
+running disparity are both non-zero and of the same sign. The receiver
+inverts bits 63:0 back whenever bit 66 is set and does not check the
+disparity.
+
+Each lane sends its 67-bit blocks least significant bit first as a continuous
+bit stream, 16 bits per core cycle. Bit 0 of a lane's 16-bit data is the
+earliest bit. In 67 core cycles each lane sends exactly 16 blocks.
+
+Striping
+~~~~~~~~
+
+The word stream is striped over the lanes. Word ``k`` of the stream goes to
+lane ``k mod 8``. All eight lanes start a block in the same core cycle, so a
+row of eight words leaves together. Framing words take the same row position
+on all lanes and carry no stream words.
+
+Metaframes
+~~~~~~~~~~
+
+Each lane repeats a metaframe of ``METAFRAME_LENGTH`` blocks, 2,048 after
+reset and set by the CONTROL register (64 to 4,095). A metaframe starts with
+a sync word, followed by a skip word, the stream rows, and ends with the
+diagnostic word. All three framing words have the control header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:0
+   * - sync
+     - ``78F6_78F6_78F6_78F6`` (hexadecimal)
+   * - skip
+     - ``1E1E_1E1E_1E1E_1E1E``
+   * - diagnostic
+     - bits 63:56 ``64``, bits 55:32 zero, bits 31:0 the lane's CRC32
+
+The diagnostic word carries the CRC32 (polynomial ``1EDC6F41``, initial value
+all ones, no final inversion, bits taken from bit 63 down to bit 0 of each
+word) over bits 63:0 of every block of the previous metaframe of that lane,
+from its sync word to the word before the diagnostic word. The first
+metaframe after a restart sends a diagnostic word whose CRC32 the receiver
+does not check.
+
+Control words
+~~~~~~~~~~~~~
+
+A stream control word has bit 63 set. The framing words have bit 63 clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - control
+     - 1 for a burst or idle control word
+   * - 62
+     - burst
+     - a burst of the channel below follows this word
+   * - 61
+     - SOP
+     - the following burst starts a packet
+   * - 60
+     - EOP
+     - the preceding burst ended its packet
+   * - 59:56
+     - bytes
+     - valid bytes in the last beat of the preceding burst, 0 meaning 16; only with EOP
+   * - 55
+     - reserved
+     - sent as 0, ignored
+   * - 54
+     - stop
+     - every channel is off while this bit is set
+   * - 53:51
+     - page
+     - calendar page index, 0 to ``PAGES-1``
+   * - 50:35
+     - XON
+     - one bit per channel of the page, 1 for XON; bit 35 is channel ``16*page``
+   * - 34:31
+     - reserved
+     - sent as 0, ignored
+   * - 30:24
+     - channel
+     - channel of the following burst; only with burst
+   * - 23:0
+     - CRC24
+     - see below
+
+The CRC24 (polynomial ``328B63``, initial value all ones, no final inversion,
+bits from bit 63 down to bit 0) covers every word after the previous stream
+control word, data and fill words alike, and the control word itself with its
+CRC24 field taken as zero. Framing words are not covered. A control word
+with a good CRC24 is called checked.
+
+Bursts
+~~~~~~
+
+A burst is the data of one block: 1 to 16 beats of one packet, each beat sent
+as two data words, bits 63:0 of the beat first. A burst follows a control word
+with the burst bit set, and the next stream control word closes it. A burst
+that does not end its packet has exactly 16 beats.
+
+Two stream control words are at least four words apart, start to start, so
+the receiver sees at most one control word in any two cycles. The gap after a
+one-beat burst is filled with one fill word, a data word of zeros, and when
+there is no burst to send, the transmitter sends an idle control word (burst
+bit clear) followed by three fill words. The receiver discards fill words.
+Within a burst the receiver pairs data words into beats in order; an odd word
+left before the closing control word is a fill word.
+
+Calendar
+~~~~~~~~
+
+Every stream control word, idle ones included, carries one calendar page and
+the stop bit. The transmitter keeps a changed flag per page, set when any XON
+bit of that page changes and cleared when the page is sent. Control words take
+turns. The even ones send the next page by plain rotation. The odd ones send
+the next changed page in round-robin order after the last page sent, or the
+next page by rotation when no page has changed. A change is therefore sent
+within ``2 * PAGES`` control words, and every page within ``2 * PAGES``
+control words whatever changes.
+
+The stop bit is set while the free receive blocks number no more than the
+receive reserve, and while the receive lanes are not aligned: from reset,
+after any alignment loss, and after either receive group's reset, until all
+eight lanes are aligned again. The far die is thereby held off until this
+side can take its bursts.
+
+Transmit path
+-------------
+
+Ingress and blocks
+~~~~~~~~~~~~~~~~~~
+
+``tx_ingress`` accepts beats when ``s_tx_tready`` is high. Beats of one
+channel form segments: a segment ends at ``tlast`` or at its sixteenth beat.
+A segment fills one block. The fabric needs one transmit credit for every
+segment that it starts (see Credits), and the bridge expects a segment's
+beats contiguous: a beat for another channel before ``tlast`` or the
+sixteenth beat closes the open segment. The fabric must not do this, and the
+bridge counts it as a protocol error. ``tkeep`` must be all ones on every
+beat but a ``tlast`` beat, on which it must be contiguous from bit 0.
+
+Beat ``b`` of block ``k`` is stored in bank ``b mod 8`` at address
+``2k + (b div 8)``. A burst therefore sweeps all eight banks.
+
+Beats on the configuration channel do not enter a block: each one is a
+configuration command for ``cfg_regs`` (see Configuration).
+
+Transmit queue
+~~~~~~~~~~~~~~
+
+``tx_queue`` holds the free list of the 128 blocks and a queue of blocks per
+data channel. Each channel has head, next-head and tail registers, the
+descriptors of its head and next-head blocks, and a count. The link RAM holds
+one 64-bit entry per block. The entry of block ``t`` holds the number of the
+block queued after ``t`` (bits 6:0) and that block's descriptor (bits 17:7:
+beats 5 bits, SOP, EOP, last-beat bytes 4 bits). The remaining bits are zero.
+
+Each channel takes one merged update per cycle. An enqueue onto an empty queue
+writes head. Onto a queue of one it writes next-head. Onto a longer queue it
+writes the link entry of the tail. A dequeue moves next-head to head and
+refills next-head from the link entry of the old next-head when three or more
+blocks were queued. An enqueue and a dequeue on one channel in one cycle are
+merged: with one block queued the new block becomes head directly, and with
+two queued it becomes next-head directly. A link RAM write to the entry that
+a refill reads in the same cycle is forwarded to the refill.
+
+Scheduler
+~~~~~~~~~
+
+``tx_sched`` grants one block at a time to a data channel that has a block
+queued, is XON in the received calendar, and for which the burst former has
+room. It uses round robin starting after the last channel granted. The grant
+is a two-cycle loop. In the first cycle eligibility and the round robin form a
+registered grant. In the second the queue updates head, next-head and count
+and the burst former issues the first bank read. A channel is never granted
+in two consecutive cycles, and no grant is issued in the cycle after a grant.
+
+Burst former
+~~~~~~~~~~~~
+
+``tx_burst`` reads a granted block from the banks, one beat per cycle, builds
+the control word that opens the burst, and packs words two per cycle into the
+striping layer. The control word that follows a burst carries its EOP and byte
+count. When the burst former has no burst to send, it sends idle control
+words with fill words as above. The block is returned to the free list when
+its last beat has been read. On the transmit side a bank read wins over a
+write in the same bank, and the write waits one cycle in a holding register.
+
+Lanes
+~~~~~
+
+``tx_stripe`` keeps the eight lanes in step. It counts the metaframe and the
+gearbox phase, gives every lane a word in the same cycle, and tells the lanes
+when to send a framing word instead. Each ``tx_lane`` encodes its word as a
+67-bit block, keeps its CRC32, and shifts the blocks out 16 bits per cycle
+through output registers at the pins. The transmitted clock of each group is
+``core_clk`` inverted, so the lane data changes near the falling edge of
+``tx_clk_a`` or ``tx_clk_b`` at the pins.
+
+Receive path
+------------
+
+Capture and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+``rx_capture`` samples each lane on the rising edge of its group's rx clock,
+packs two 16-bit words into a 32-bit entry and writes an 8-entry FIFO with
+Gray-coded pointers. ``rx_lane`` reads the FIFO in the core clock domain
+through two-stage synchronizers. The FIFO is not an elastic buffer with
+insertion or deletion: the core side reads an entry whenever one is present,
+and the rest of the receive path runs on valid strobes, so a small frequency
+offset between the far die and this one only changes how often words arrive.
+
+Both sides of each FIFO stay idle with empty pointers until each side has seen
+the other side's reset release through a synchronizer. When either side enters
+reset, the other side sees it within three of its own cycles and empties its
+pointers too. A reset of one side alone therefore never leaves a stale
+pointer.
+
+Lane lock
+~~~~~~~~~
+
+``rx_lane`` turns the 32-bit entries into 67-bit blocks. It finds block
+boundaries by their headers. A lane is word-locked after 64 blocks in a row
+with a valid header, and searches again, moving the boundary by one bit, at
+the first invalid header while not locked. A word-locked lane loses lock when
+16 of 64 consecutive blocks have invalid headers.
+
+A word-locked lane is frame-locked after four sync words in a row at the
+metaframe spacing, and loses frame lock after four missed sync words in a row,
+or with word lock. The lane checks the CRC32 of each diagnostic word against
+its own CRC32 of the previous metaframe and reports a mismatch as a CRC32
+error. A CRC32 error is a diagnostic and does not drop lock.
+
+Fast XOFF
+~~~~~~~~~
+
+A frame-locked lane that decodes a stream control word passes its page and
+the channels that are XOFF in it, and its stop bit, to the calendar in the
+next cycle, before deskew and before the CRC24 check. See Flow control.
+
+Alignment
+~~~~~~~~~
+
+``rx_align`` holds a deskew FIFO of 16 words per lane. Once every lane is
+frame-locked it discards words on each lane until all eight present a sync
+word together, and from then it takes one word from every lane in the same
+cycle. The lanes may be skewed by up to 8 words. It removes the framing words,
+which stand in the same row on every lane, and hands the stream on in lane
+order, two words per cycle.
+
+The link is aligned (``link_up`` high) while all eight lanes stay
+frame-locked, the row framing words agree on every lane, and no deskew FIFO
+overflows. Any lane's loss of word or frame lock, either group's reset, a
+deskew FIFO overflow or a row in which the lanes disagree on sync drops the
+alignment of all eight lanes and lowers ``link_up``. Because every burst is
+striped over all eight lanes, no burst can be received while any lane is out.
+
+Burst check
+~~~~~~~~~~~
+
+``rx_burst`` checks the CRC24 at every stream control word and reports each
+control word once, with its fields and its check result. It pairs the data
+words after a burst control word into beats. A checked control word also
+updates the received calendar.
+
+Reassembly
+~~~~~~~~~~
+
+``rx_queue`` takes a free block for every burst that a checked control word
+opens, writes its beats to the receive banks at the same addresses as on the
+transmit side, and links the block into its channel's queue when the closing
+control word is checked. The receive queues use the same head, next-head,
+tail and link RAM scheme as the transmit queues. On the receive side a bank
+write wins over a read, because the link cannot stall, and the read waits one
+cycle.
+
+A burst is discarded, and its block returned, in these cases:
+
+* its closing control word fails the CRC24 check;
+* the opening control word failed the CRC24 check, so its owner is unknown;
+* it arrives for a channel that is discarding until its next SOP;
+* it has SOP clear for a channel with no open packet, or SOP set for a channel
+  with an open packet (the open packet is then closed with an error first);
+* it has more than 16 beats, or fewer than 16 without EOP;
+* no free block is left (an overflow, which the receive reserve prevents
+  while the far die obeys the stop bit).
+
+A CRC24 failure or an alignment loss closes every packet that is open at that
+moment. Each such channel gets an error-marked last beat on the receive
+stream, and discards its bursts until its next SOP. The close is made by
+``rx_egress``: once the channel's queued blocks of the broken packet have been
+sent, it sends one beat with ``m_rx_tlast`` and ``m_rx_tuser`` high,
+``m_rx_tkeep`` zero and ``m_rx_tdata`` zero. If the last queued block of the
+packet is still waiting, that block's last beat carries ``m_rx_tuser`` and
+``m_rx_tlast`` instead. A close uses one receive credit like any block.
+
+Egress
+~~~~~~
+
+``rx_egress`` serves channels round robin among those with a queued block and
+a receive credit, and the configuration responses as channel ``CHANNELS-1``.
+It sends a block's beats in order without interleaving another channel, and
+it may change channel after every block. It sets ``m_rx_tlast`` on the last
+beat of a block with EOP and ``m_rx_tkeep`` from the block's byte count on
+that beat. Every other beat has ``m_rx_tkeep`` all ones. ``m_rx_tuser`` is
+high only on an error-marked last beat.
+
+Credits
+-------
+
+Transmit credits
+~~~~~~~~~~~~~~~~
+
+A credit admits one segment. The fabric starts at zero credits. After reset
+the bridge issues one credit to every data channel on ``tx_credit_*``, one
+per cycle from channel 0 upward, and four credits to the configuration
+channel.
+
+Every data channel always owns one unit and may borrow one more from a
+shared pool. A unit is a credit held by the fabric or a block that the
+channel has queued. The pool starts with ``BLOCKS - (CHANNELS-1) - 4``
+units, leaving four blocks for bursts between grant and release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rule
+   * - the fabric starts a segment on channel c
+     - if c has not borrowed and the pool is not empty, c borrows a unit and
+       the bridge issues it a credit (a top-up)
+   * - a block of channel c is granted
+     - if the fabric holds no credit of c, the unit goes back to c as a
+       credit, ``GRANT_TO_CREDIT`` cycles after the grant; otherwise it goes
+       back to the pool and c's borrow ends, with no pulse
+
+So a channel holds at most two credits, a channel running alone keeps two
+units in its loop and runs at full rate, and an idle channel settles at one
+credit with nothing borrowed. A grant-return credit always takes the port in
+its cycle. Top-ups and the initial credits take the free cycles, lowest
+channel first.
+
+Configuration credits
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration channel has four credits of its own, outside the pool. A
+credit admits one command beat. ``cfg_regs`` returns a credit once the command
+has executed and its response is buffered.
+
+Receive credits
+~~~~~~~~~~~~~~~
+
+The fabric grants the receive stream credits on ``rx_credit_*``, one credit
+per pulse, per channel, configuration channel included. The bridge starts at
+zero after reset and sends a block, a close beat or a configuration response
+on a channel only while it holds a credit of that channel. It counts up to 15
+credits per channel and ignores more.
+
+Flow control
+------------
+
+Received calendar
+~~~~~~~~~~~~~~~~~
+
+``tx_calendar`` keeps the far die's XON state for every data channel, which
+the scheduler reads. Three sources act on it.
+
+* A checked control word writes its page into the checked state, and its stop
+  bit into the checked stop.
+* A fast XOFF from a lane sets a hold on each channel that its page turns off,
+  or on every channel with the stop bit. A hold lasts from ``FAST_HOLD`` to
+  ``2 * FAST_HOLD`` cycles. It is kept as two sets of hold bits that are
+  cleared alternately every ``FAST_HOLD`` cycles.
+* Reset and alignment loss set the checked state to all XOFF and clear the
+  seen flag of every page. The checked state counts only once every page has
+  been seen in a checked control word since then.
+
+A channel is XON when its checked bit is XON, no hold is set on it, the
+checked stop is clear and every page has been seen.
+
+A fast XOFF acts on a word whose CRC24 has not yet been checked, since an XOFF
+only delays traffic. XON always waits for the checked path. ``FAST_HOLD``
+exceeds the longest time from a lane's fast path to the checked path for the
+same word (deskew of up to 8 words, about 34 cycles, plus the alignment and
+check pipeline), so a hold always outlasts its own word's checked page. A
+checked XON that is newer than the XOFF is applied once the hold expires,
+whatever the two words' positions in the metaframe. A corrupted XOFF delays
+its channel by at most ``2 * FAST_HOLD`` cycles.
+
+XOFF latency
+~~~~~~~~~~~~
+
+An XOFF in a received control word blocks its channel's next grant within 20
+core cycles of the capture of the control word's last 16 bits. The budget,
+in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pack two words, write the FIFO entry
+     - 2
+   * - wire to the first synchronizer stage, two stages, phase
+     - 4
+   * - FIFO read, gearbox to a block
+     - 2
+   * - header decode, control word detect, XOFF extract on the lane
+     - 1
+   * - merge eight lanes into the hold bits
+     - 1
+   * - transport to the scheduler
+     - 1
+   * - eligibility register
+     - 1
+   * - grant already under way
+     - 2
+   * - total, against 20
+     - 14
+
+The testbench measures the bound at the ports: from the capture edge to the
+last grant of the blocked channel, where a grant shows as its channel's
+credit ``GRANT_TO_CREDIT`` cycles later. It sends 32-byte packets on the
+blocked channel so that a grant falls due every two or three cycles, and it
+counts only grants that return their credit to the channel.
+
+Receive reserve
+~~~~~~~~~~~~~~~
+
+The receive link cannot stall, so the free blocks must cover every burst that
+can arrive after the stop bit is raised. The round trip, in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - our next control word (a 16-beat burst in progress)
+     - 17
+   * - our transmit pipeline, burst former to pins
+     - 12
+   * - PHY and package, this die to the far die
+     - 8
+   * - the far die's XOFF bound
+     - 20
+   * - two bursts already in the far die's burst former
+     - 34
+   * - PHY and package, far die to this die
+     - 8
+   * - our receive pipeline, pins to a block, with 8 words of lane skew
+     - 44
+   * - total
+     - 143
+
+Each PHY crossing is taken as at most 8 core cycles. The PHY owner must keep
+within this figure, and the interface specification states it. With 32-byte
+bursts each burst takes a whole block, one every 2.5 cycles, so 143 cycles
+bring at most 58 blocks. The receive reserve is 58 blocks after reset and can
+be raised or lowered by the RX_RESERVE register. The stop bit is raised when
+the free count falls to the reserve.
+
+Per-channel thresholds act above the reserve. A data channel is XOFF in the
+calendar that this side sends when it has ``XOFF_THRESHOLD`` or more blocks
+queued (4 after reset), and XON otherwise.
+
+Throughput
+~~~~~~~~~~
+
+The lanes carry 128 raw bits a cycle. 64/67 framing leaves 95.5%, the three
+framing words per 2,048-word metaframe 99.85% of that, and one control word
+per 16-beat burst 97.0%, so the link carries a beat on 92.5% of cycles
+against the 90% target. Bank conflicts and scheduler bubbles must stay under
+2.5 points. The testbench measures both directions over a steady window of
+256-byte packets.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released synchronously in every
+domain. ``rx_rst_a_n`` and ``rx_rst_b_n`` come from the PHY and reset only
+their group's capture logic. In shift mode ``test_mode`` forces every internal
+reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 4 cycles of ``core_clk`` with both rx clocks running
+     - resets every domain, drops ``s_tx_tready``, ``m_rx_tvalid`` and
+       ``tx_credit_valid`` at once, clears all credits (the fabric must clear
+       its own credit state with it), empties every queue
+   * - ``rx_rst_a_n``
+     - 4 cycles of ``rx_clk_a``
+     - resets lanes 0 to 3 capture and FIFO write side; the FIFO read sides
+       follow; the link loses alignment
+   * - ``rx_rst_b_n``
+     - 4 cycles of ``rx_clk_b``
+     - the same for lanes 4 to 7
+
+The minimum lengths cover the reset synchronizers (two stages) with a cycle to
+spare. The crossing FIFOs need no extra length, since each side holds until it
+has seen the other side's release.
+
+A group reset or any other alignment loss lowers ``link_up``, closes every
+open receive packet with an error-marked last beat, sets the received calendar
+to all XOFF until a full round of checked pages has arrived, and sets the
+stop bit in every control word that this side sends until all eight lanes are
+aligned again. The transmit lanes keep running through a group reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_tx_tready``, ``m_rx_tvalid`` and ``tx_credit_valid`` are gated by the
+asynchronously asserted reset, and ``rx_credit_valid`` is ignored. In the
+first cycle after ``rst_n`` is released internally the ports are ready again.
+
+Configuration
+-------------
+
+Configuration commands arrive on the transmit ingress stream on channel
+``CHANNELS-1``, one command per beat, and their responses leave on the
+receive egress stream on the same channel, one beat each, in command order.
+The interface specification gives the command format and the registers.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Registers
+   * - ``core_clk``
+     - port, west edge, center of the logic band
+     - 889 ps
+     - func
+     - all but the receive capture logic
+   * - ``rx_clk_a``, ``rx_clk_b``
+     - ports, east edge, centered in their lane group
+     - 889 ps, asynchronous to each other and to ``core_clk``
+     - func
+     - capture and FIFO write side of lanes 0 to 3 (a) and 4 to 7 (b)
+   * - ``tx_clk_a``, ``tx_clk_b``
+     - generated from ``core_clk``, inverted, on their output ports
+     - 889 ps
+     - func
+     - none (forwarded)
+   * - ``scan_clk``
+     - port, west edge
+     - 5 ns
+     - shift
+     - every scanned register, through a clock mux at each root
+
+Every crossing between the rx clocks and ``core_clk`` is a Gray pointer, a
+FIFO word behind it, a reset release handshake or a reset input. Each gets a
+maximum delay without clock latency and no hold check, in both modes. The
+FIFO words' bound is no longer than the pointers' bound, so a word has
+settled when its pointer is seen.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The eight transmit banks form a row along
+the north edge and the eight receive banks a row along the south edge. Each
+row is four face-to-face pairs whose pin edges share a channel of at least 14
+um. The link RAMs sit in the logic band between the rows next to their queue
+managers. Fabric ports and ``core_clk`` are on the west edge, the PHY lanes on
+the east edge in lane order with lane 0 northmost. Signals route on M1 to M7,
+and a third of the M7 tracks, as bands 10 um wide every 30 um, is left to the
+chiplet. The core is sized from the synthesized area for 53% utilization on a
+rectangle of about 1.3 to 1, long edges east and west.
+
+Test
+----
+
+Scan flops replace plain flops after synthesis, and eight chains are stitched
+by location: chains 0 to 5 on ``core_clk``, 6 on ``rx_clk_a`` and 7 on
+``rx_clk_b``. Reset synchronizers are not scanned, and no chain ends on a
+synchronizer's first stage. ``scan_en`` opens every clock gate.
