@@ -246,8 +246,8 @@ Registers
    * - ``02``
      - RX_RESERVE
      - read, write
-     - ``0000_003A``
-     - bits 6:0 receive reserve in blocks (58)
+     - ``0000_003C``
+     - bits 6:0 receive reserve in blocks (60)
    * - ``03``
      - XOFF_THRESHOLD
      - read, write

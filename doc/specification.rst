@@ -78,7 +78,9 @@ Striping
 The word stream is striped over the lanes. Word ``k`` of the stream goes to
 lane ``k mod 8``. All eight lanes start a block in the same core cycle, so a
 row of eight words leaves together. Framing words take the same row position
-on all lanes and carry no stream words.
+on all lanes and carry no stream words. When fewer than eight stream words are
+waiting as a row falls due, every lane sends a skip word in that row instead,
+and the receiver drops framing rows wherever they stand.
 
 Metaframes
 ~~~~~~~~~~
@@ -295,13 +297,22 @@ Lane lock
 boundaries by their headers. A lane is word-locked after 64 blocks in a row
 with a valid header, and searches again, moving the boundary by one bit, at
 the first invalid header while not locked. A word-locked lane loses lock when
-16 of 64 consecutive blocks have invalid headers.
+16 blocks of a window of 64 have invalid headers, with windows following each
+other from the lock. A word-locked lane that has not reached frame lock after
+five metaframes drops word lock and moves the boundary by one bit, because
+unscrambled data can hold a false word lock.
 
 A word-locked lane is frame-locked after four sync words in a row at the
 metaframe spacing, and loses frame lock after four missed sync words in a row,
 or with word lock. The lane checks the CRC32 of each diagnostic word against
 its own CRC32 of the previous metaframe and reports a mismatch as a CRC32
-error. A CRC32 error is a diagnostic and does not drop lock.
+error, from the second metaframe after frame lock. A CRC32 error is a
+diagnostic and does not drop lock.
+
+Each lane passes every word on with its kind: data, stream control, sync,
+skip (any other framing word with bit 63 clear) or diagnostic. A block with an
+invalid header on a locked lane is passed on as data, so the CRC24 check
+catches it.
 
 Fast XOFF
 ~~~~~~~~~
@@ -313,16 +324,18 @@ next cycle, before deskew and before the CRC24 check. See Flow control.
 Alignment
 ~~~~~~~~~
 
-``rx_align`` holds a deskew FIFO of 16 words per lane. Once every lane is
-frame-locked it discards words on each lane until all eight present a sync
-word together, and from then it takes one word from every lane in the same
-cycle. The lanes may be skewed by up to 8 words. It removes the framing words,
-which stand in the same row on every lane, and hands the stream on in lane
+``rx_align`` holds a deskew FIFO of four words per lane. Once every lane is
+frame-locked each lane's FIFO starts at its next sync word, and from then
+``rx_align`` takes one word from every lane in the same cycle. The lanes may
+be skewed by up to two words (134 bit times, about 9 core cycles), which
+covers die-to-die lane skew many times over. If a FIFO fills because the
+lanes started on different metaframes, all are emptied and start again. It
+drops every row that holds a framing word and hands the stream on in lane
 order, two words per cycle.
 
 The link is aligned (``link_up`` high) while all eight lanes stay
-frame-locked, the row framing words agree on every lane, and no deskew FIFO
-overflows. Any lane's loss of word or frame lock, either group's reset, a
+frame-locked, the sync words stand in the same row on every lane, and no
+deskew FIFO overflows. Any lane's loss of word or frame lock, either group's reset, a
 deskew FIFO overflow or a row in which the lanes disagree on sync drops the
 alignment of all eight lanes and lowers ``link_up``. Because every burst is
 striped over all eight lanes, no burst can be received while any lane is out.
@@ -453,8 +466,8 @@ checked stop is clear and every page has been seen.
 A fast XOFF acts on a word whose CRC24 has not yet been checked, since an XOFF
 only delays traffic. XON always waits for the checked path. ``FAST_HOLD``
 exceeds the longest time from a lane's fast path to the checked path for the
-same word (deskew of up to 8 words, about 34 cycles, plus the alignment and
-check pipeline), so a hold always outlasts its own word's checked page. A
+same word (deskew of up to two words, about 9 cycles, the alignment
+pipeline of about 16 cycles and the check pipeline), so a hold always outlasts its own word's checked page. A
 checked XON that is newer than the XOFF is applied once the hold expires,
 whatever the two words' positions in the metaframe. A corrupted XOFF delays
 its channel by at most ``2 * FAST_HOLD`` cycles.
@@ -509,8 +522,8 @@ can arrive after the stop bit is raised. The round trip, in core cycles:
      - Cycles
    * - our next control word (a 16-beat burst in progress)
      - 17
-   * - our transmit pipeline, burst former to pins
-     - 12
+   * - our transmit pipeline, burst former to pins, with the striping buffer
+     - 30
    * - PHY and package, this die to the far die
      - 8
    * - the far die's XOFF bound
@@ -519,15 +532,15 @@ can arrive after the stop bit is raised. The round trip, in core cycles:
      - 34
    * - PHY and package, far die to this die
      - 8
-   * - our receive pipeline, pins to a block, with 8 words of lane skew
-     - 44
+   * - our receive pipeline, pins to a block, with two words of lane skew
+     - 30
    * - total
-     - 143
+     - 147
 
 Each PHY crossing is taken as at most 8 core cycles. The PHY owner must keep
 within this figure, and the interface specification states it. With 32-byte
-bursts each burst takes a whole block, one every 2.5 cycles, so 143 cycles
-bring at most 58 blocks. The receive reserve is 58 blocks after reset and can
+bursts each burst takes a whole block, one every 2.5 cycles, so 147 cycles
+bring at most 59 blocks. The receive reserve is 60 blocks after reset and can
 be raised or lowered by the RX_RESERVE register. The stop bit is raised when
 the free count falls to the reserve.
 

@@ -98,6 +98,9 @@ module ilkn_bridge
     .tx_clk_b     (tx_clk_b)
   );
 
+  // Loop indices over the lanes
+  genvar lane;
+
   // Scan chains are stitched after synthesis
   assign scan_out = 8'h00;
 
@@ -298,7 +301,7 @@ module ilkn_bridge
     .lane_control     (stripe_control)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : tx_lanes
+  for (lane = 0; lane < LANES; lane++) begin : tx_lanes
     tx_lane tx (
       .clock        (clock),
       .reset        (reset),
@@ -337,7 +340,7 @@ module ilkn_bridge
   assign rx_lane_data = {rx_lane7_data, rx_lane6_data, rx_lane5_data, rx_lane4_data,
                          rx_lane3_data, rx_lane2_data, rx_lane1_data, rx_lane0_data};
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : rx_lanes
+  for (lane = 0; lane < LANES; lane++) begin : rx_lanes
     rx_capture capture (
       .rx_clock      (lane < 4 ? rx_clock_a : rx_clock_b),
       .rx_reset      (lane < 4 ? rx_reset_a : rx_reset_b),
@@ -440,7 +443,6 @@ module ilkn_bridge
   logic [CHANNEL_BITS-1:0] rx_dequeue_channel;
   logic [BLOCK_BITS-1:0]   rx_head_block;
   block_meta_t             rx_head_meta;
-  logic                    rx_head_error;
   logic                    rx_release_valid;
   logic [BLOCK_BITS-1:0]   rx_release_block;
   logic [7:0]              rx_free_count;

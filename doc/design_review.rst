@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below was worked through as a concrete failing case, and the plan or
+the specification was changed to fix it. The last column names the test or
+run that shows the fix. Findings R1 to R13 come from the first review of the
+plan, S1 to S6 from a second review of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An older checked XON undoes a newer fast XOFF. One word of lane skew
+       then lets a grant through 23 cycles after the XOFF.
+     - high
+     - A fast XOFF holds its channel off for ``FAST_HOLD`` to
+       ``2 * FAST_HOLD`` cycles, longer than the checked path takes for the
+       same word (specification, Received calendar). This replaces the
+       metaframe-position tag of the plan, see S5.
+     - flow-control model; bench run ``xoff``
+   * - R2
+     - A lock loss in one lane group stops every burst, and the scheduler
+       keeps granting on stale XON state during the relock.
+     - high
+     - Any lane's lock loss or group reset drops the alignment of all lanes
+       and lowers ``link_up``. Open packets close with an error mark, and the
+       received calendar is all XOFF until a full round of checked pages.
+     - bench runs ``reset`` and ``lane_errors``
+   * - R3
+     - 128 blocks cannot give 63 channels two credits each.
+     - high
+     - One owned unit per data channel and a shared pool from which an active
+       channel borrows a second.
+     - bench run ``credits``; flow-control model
+   * - R4
+     - With the transmit side idle, an XOFF never leaves and the receive pool
+       overflows.
+     - high
+     - Every control word, idle ones included, carries a calendar page.
+     - bench run ``credits``
+   * - R5
+     - The forwarded clock misses the 70 ps window at SS, since the data path
+       has the flop's clock-to-output and the clock path one inverter.
+     - high
+     - Delay cells matched to the output flops' clock-to-output in the
+       ``tx_clk`` path.
+     - per-lane transmit skew script and the port budget checks, SS and FF
+   * - R6
+     - No receive reserve was derived.
+     - medium
+     - Reserve derived in the specification (Receive reserve) and a stop bit
+       raised at it.
+     - bench run ``credits`` (32-byte bursts, egress held)
+   * - R7
+     - Crossing data words had no bound and were timed as synchronous paths.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` on
+       every crossing in both modes, words bounded no longer than pointers.
+     - signoff early run; crossings and constrained checks
+   * - R8
+     - ``rst_n`` lets a transfer complete on the reset edge, and the fabric
+       keeps stale credits.
+     - medium
+     - Handshake and credit-valid outputs gated by the asynchronously asserted
+       reset; the integration notes make the fabric clear its credit state.
+     - bench run ``reset``
+   * - R9
+     - Enqueue and dequeue on one channel in one cycle leave a stale head, or
+       the refill read misses a same-cycle link write.
+     - medium
+     - One merged per-channel update per cycle with forwarding into head or
+       next-head, and link RAM write-to-read forwarding.
+     - queue pipeline model; bench run ``queue_depth``
+   * - R10
+     - The configuration channel's credits never came back.
+     - medium
+     - The configuration channel has its own credits, returned when a command
+       has run and its response is buffered.
+     - bench run ``config``
+   * - R11
+     - Reserving every third M7 track leaves room only for thin supply straps.
+     - medium
+     - The chiplet's third of M7 is kept as 10 um bands every 30 um.
+     - IR drop check; floorplan check script
+   * - R12
+     - A core sized from synthesized area at 53% ends at 56 to 58%.
+     - medium
+     - Core sized from synthesized area plus scan, taps, hold buffers and
+       growth, and utilization measured on the routed design.
+     - utilization script on the routed design
+   * - R13
+     - The Gray pointer synchronizer can take four cycles, not three.
+     - low
+     - The XOFF budget counts four, for 14 of 20 cycles.
+     - bench run ``xoff``
+   * - S1
+     - While this side is unaligned the far die is still sent XON, and whole
+       packets are lost during the relock.
+     - high
+     - The stop bit is set in every control word from reset or alignment
+       loss until all eight lanes are aligned.
+     - bench run ``far_die`` (each side locking first)
+   * - S2
+     - A corrupted channel field removes a burst from a packet that is then
+       delivered as good.
+     - high
+     - A CRC24 failure closes every open packet with an error-marked last
+       beat, and those channels discard bursts until their next SOP.
+     - bench run ``lane_errors``
+   * - S3
+     - Sending the newest change first can starve a calendar page.
+     - medium
+     - Control words alternate between plain rotation and the next changed
+       page in round-robin order, so every change leaves within ``2 * PAGES``
+       control words.
+     - bench run ``calendar``
+   * - S4
+     - The receive reserve left out the PHY crossings.
+     - medium
+     - Both crossings, 8 cycles each, are in the reserve (60 blocks), and the
+       interface specification states the limit.
+     - bench run ``credits`` with 8 cycles of PHY delay each way
+   * - S5
+     - Metaframe positions cannot order an XON against an older XOFF, so a
+       valid XON can be ignored for a whole metaframe.
+     - high
+     - No position tag. A fast XOFF holds for a bounded time that outlasts the
+       checked path, and checked pages then apply in order.
+     - flow-control model; bench run ``xoff``
+   * - S6
+     - Credit top-up and credit return at grant contradict each other, and the
+       shared pool drains.
+     - medium
+     - At a grant the unit returns to the channel only if the fabric holds no
+       credit of it, otherwise to the pool, ending the borrow. Only the first
+       kind makes a credit pulse.
+     - flow-control model; bench run ``credits``

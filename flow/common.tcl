@@ -1,0 +1,98 @@
+# Shared steps of the OpenROAD stages
+source flow/config.tcl
+source $platform_dir/liberty_suppressions.tcl
+set_thread_count $thread_count
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach vt $::place_vts {
+    read_lef [kit_lef $vt]
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Load the slow corner, and the fast one for hold where asked; macros have their typical view at both
+proc read_timing_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get [list slow $::slow_corner fast $::fast_corner] $corner]
+    foreach vt $::place_vts {
+      foreach lib [kit_libs $vt $kit_corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib $::macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macro_instances {master pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }]
+}
+
+# Write a stage's database with its constraints beside it
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  foreach mode {func shift} {
+    file copy -force constraints/$mode.sdc $::build_dir/$name.$mode.sdc
+  }
+}
+
+# Take the kit's wire models, with clock nets estimated on M5 where the trees will run
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+# Remove tie cells that drive nothing
+proc remove_idle_ties {} {
+  foreach inst [[block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# Read a mode's constraints for the flow's own timing. In shift, scan_en is left free here: OpenSTA passes
+# no clock edge through an ICG whose SE is held at 1, which would leave every gated register untimed.
+proc read_mode_constraints {mode} {
+  read_sdc constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}

@@ -1,0 +1,11 @@
+// Scan clock mux
+module ilkn_clock_mux (
+  input  logic functional_clock,
+  input  logic scan_clock,
+  input  logic test_mode,
+  output logic clock
+);
+
+  assign clock = test_mode ? scan_clock : functional_clock;
+
+endmodule

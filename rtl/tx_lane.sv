@@ -1,0 +1,242 @@
+// Transmit lane encoder
+module tx_lane
+  import ilkn_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        restart,
+  input  logic        block_strobe,
+  input  logic [1:0]  frame_kind,
+  input  logic [63:0] word,
+  input  logic        control,
+  output logic [15:0] lane_data
+);
+
+  localparam logic [1:0] FRAME_NONE       = 2'd0;
+  localparam logic [1:0] FRAME_SYNC       = 2'd1;
+  localparam logic [1:0] FRAME_SKIP       = 2'd2;
+  localparam logic [1:0] FRAME_DIAGNOSTIC = 2'd3;
+
+  localparam logic [31:0] CRC_ONES = 32'hFFFF_FFFF;
+
+  // CRC32 as XOR masks. The bit-serial crc32_word gives a chain of XORs that synthesis does not
+  // rebalance, so each result bit is formed instead as the parity of the masked data or state.
+  function automatic logic [32*64-1:0] crc_data_masks();
+    logic [32*64-1:0] masks;
+    logic [31:0]      column;
+    for (int i = 0; i < 64; i++) begin
+      column = crc32_word(32'h0000_0000, 64'h1 << i);
+      for (int j = 0; j < 32; j++)
+        masks[64*j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [32*32-1:0] crc_state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32_word(32'h1 << i, 64'h0);
+      for (int j = 0; j < 32; j++)
+        masks[32*j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*64-1:0] CRC_DATA_MASK  = crc_data_masks();
+  localparam logic [32*32-1:0] CRC_STATE_MASK = crc_state_masks();
+  localparam logic [31:0]      CRC_SYNC_START = crc32_word(32'hFFFF_FFFF, 64'h0);
+
+  function automatic logic [31:0] crc_data_term(input logic [63:0] data);
+    logic [31:0] term;
+    for (int j = 0; j < 32; j++)
+      term[j] = ^(data & CRC_DATA_MASK[64*j +: 64]);
+    return term;
+  endfunction
+
+  function automatic logic [31:0] crc_state_step(input logic [31:0] state);
+    logic [31:0] step;
+    for (int j = 0; j < 32; j++)
+      step[j] = ^(state & CRC_STATE_MASK[32*j +: 32]);
+    return step;
+  endfunction
+
+  // Count the ones of a quarter word
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int i = 0; i < 16; i++)
+      total = total + {4'd0, bits[i]};
+    return total;
+  endfunction
+
+  // Select the payload and header
+  logic        payload_valid_q;
+  logic [63:0] payload_q;
+  logic [1:0]  header_q;
+  logic [1:0]  kind_q;
+  logic [31:0] previous_crc_q;
+  logic [63:0] payload_next;
+
+  always_comb begin
+    case (frame_kind)
+      FRAME_SYNC:       payload_next = SYNC_WORD;
+      FRAME_SKIP:       payload_next = SKIP_WORD;
+      FRAME_DIAGNOSTIC: payload_next = {DIAG_TAG, 24'h00_0000, previous_crc_q};
+      default:          payload_next = word;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      payload_valid_q <= 1'b0;
+    else
+      payload_valid_q <= block_strobe;
+  end
+
+  // The payload holds until the next strobe, at least four cycles later, and the later stages
+  // read it in place.
+  always_ff @(posedge clock) begin
+    if (block_strobe) begin
+      payload_q <= payload_next;
+      kind_q    <= frame_kind;
+      if (frame_kind != FRAME_NONE || control)
+        header_q <= HEADER_CONTROL;
+      else
+        header_q <= HEADER_DATA;
+    end
+  end
+
+  // Count ones per quarter word
+  logic             count_valid_q;
+  logic [3:0][4:0]  quarter_ones_q;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      count_valid_q <= 1'b0;
+    else
+      count_valid_q <= payload_valid_q;
+  end
+
+  always_ff @(posedge clock) begin
+    if (payload_valid_q) begin
+      for (int q = 0; q < 4; q++)
+        quarter_ones_q[q] <= count_ones(payload_q[16*q +: 16]);
+    end
+  end
+
+  // Form the word disparity
+  logic             disparity_valid_q;
+  logic             disparity_zero_q;
+  logic             disparity_negative_q;
+  logic signed [7:0] step_plain_q;
+  logic signed [7:0] step_inverted_q;
+  logic [6:0]        word_ones;
+  logic signed [7:0] word_disparity;
+
+  assign word_ones      = {2'b00, quarter_ones_q[0]} + {2'b00, quarter_ones_q[1]}
+                        + {2'b00, quarter_ones_q[2]} + {2'b00, quarter_ones_q[3]};
+  assign word_disparity = $signed({word_ones, 1'b0}) - 8'sd64;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      disparity_valid_q <= 1'b0;
+    else
+      disparity_valid_q <= count_valid_q;
+  end
+
+  // Prepare both disparity steps. An inverted block adds the inverse word disparity and a one in
+  // bit 66, a plain block the word disparity and a zero there.
+  always_ff @(posedge clock) begin
+    if (count_valid_q) begin
+      disparity_zero_q     <= (word_disparity == 8'sd0);
+      disparity_negative_q <= word_disparity[7];
+      step_plain_q         <= word_disparity - 8'sd1;
+      step_inverted_q      <= 8'sd1 - word_disparity;
+    end
+  end
+
+  // Update the CRC32 from the sync word to the word before the diagnostic word
+  logic [31:0] crc_q;
+
+  always_ff @(posedge clock) begin
+    if (reset || restart) begin
+      crc_q          <= CRC_ONES;
+      previous_crc_q <= 32'h0000_0000;
+    end else if (payload_valid_q) begin
+      case (kind_q)
+        FRAME_SYNC:       crc_q <= CRC_SYNC_START ^ crc_data_term(payload_q);
+        FRAME_DIAGNOSTIC: previous_crc_q <= crc_q;
+        default:          crc_q <= crc_state_step(crc_q) ^ crc_data_term(payload_q);
+      endcase
+    end
+  end
+
+  // Choose the inversion and update the running disparity
+  logic               load_q;
+  logic               invert_q;
+  logic signed [7:0]  running_q;
+  logic               invert_next;
+  logic signed [8:0]  running_sum;
+  logic signed [7:0]  running_next;
+
+  assign invert_next  = !disparity_zero_q && (running_q != 8'sd0)
+                     && (disparity_negative_q == running_q[7]);
+  assign running_sum  = {running_q[7], running_q}
+                      + (invert_next ? {step_inverted_q[7], step_inverted_q} : {step_plain_q[7], step_plain_q});
+
+  always_comb begin
+    if (running_sum > 9'sd127)
+      running_next = 8'sd127;
+    else if (running_sum < -9'sd127)
+      running_next = -8'sd127;
+    else
+      running_next = running_sum[7:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      load_q    <= 1'b0;
+      invert_q  <= 1'b0;
+      running_q <= 8'sd0;
+    end else begin
+      load_q <= disparity_valid_q;
+      if (disparity_valid_q) begin
+        invert_q  <= invert_next;
+        running_q <= running_next;
+      end
+    end
+  end
+
+  // Insert the block above the bits left and send the lowest 16
+  logic [66:0] block;
+  logic [81:0] inserted;
+  logic [81:0] merged;
+  logic [65:0] gearbox_bits_q;
+  logic [6:0]  gearbox_fill_q;
+  logic [15:0] lane_data_q;
+
+  assign block    = {invert_q, header_q, payload_q ^ {64{invert_q}}};
+  assign inserted = load_q ? ({15'h0000, block} << gearbox_fill_q[3:0]) : 82'h0;
+  assign merged   = {16'h0000, gearbox_bits_q} | inserted;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      gearbox_bits_q <= 66'h0;
+      gearbox_fill_q <= 7'd0;
+      lane_data_q    <= 16'h0000;
+    end else begin
+      gearbox_bits_q <= merged[81:16];
+      lane_data_q    <= merged[15:0];
+      if (load_q)
+        gearbox_fill_q <= gearbox_fill_q + 7'd51;
+      else if (gearbox_fill_q >= 7'd16)
+        gearbox_fill_q <= gearbox_fill_q - 7'd16;
+      else
+        gearbox_fill_q <= 7'd0;
+    end
+  end
+
+  assign lane_data = lane_data_q;
+
+endmodule
