@@ -147,15 +147,17 @@ sources, in this order of priority.
    * - Source
      - When
    * - a grant of a data channel's block
-     - exactly 2 cycles after the grant, if the fabric held no credit of that
-       channel at the grant; otherwise the credit returns to the shared pool
-       and no pulse follows
+     - exactly 2 cycles after the grant, if the channel had no committed
+       credit at the grant (none held by the fabric, waiting for the port or
+       being returned); otherwise the credit returns to the shared pool and no
+       pulse follows
    * - a top-up from the shared pool
      - after the fabric starts a segment on a channel that has not borrowed,
-       while the pool has a unit; in the first cycle with no grant return,
-       lowest channel first
+       while the pool has a unit; from the cycle after the segment start, in
+       the first cycle with no grant return, lowest channel first
    * - a configuration command
-     - once the command has executed and its response is buffered
+     - once the command has executed and its response is buffered, in a
+       cycle that no grant return or top-up takes
 
 The fabric holds at most two credits of a data channel and four of the
 configuration channel. When a grant return and a top-up fall on one cycle,
@@ -206,7 +208,7 @@ the configuration channel's four credits and gives one response.
      - tag of the command
    * - 63:32
      - write data
-     - register value after the command
+     - register value after the command, 0 in an error response
    * - 64
      - 0
      - 1 if the opcode or address was not valid; nothing was changed

@@ -105,9 +105,9 @@ diagnostic word. All three framing words have the control header.
 The diagnostic word carries the CRC32 (polynomial ``1EDC6F41``, initial value
 all ones, no final inversion, bits taken from bit 63 down to bit 0 of each
 word) over bits 63:0 of every block of the previous metaframe of that lane,
-from its sync word to the word before the diagnostic word. The first
-metaframe after a restart sends a diagnostic word whose CRC32 the receiver
-does not check.
+taken before inversion, from its sync word to the word before the diagnostic
+word. The first diagnostic word after a restart carries all ones, and the
+receiver does not check it.
 
 Control words
 ~~~~~~~~~~~~~
@@ -185,9 +185,12 @@ Calendar
 Every stream control word, idle ones included, carries one calendar page and
 the stop bit. The transmitter keeps a changed flag per page, set when any XON
 bit of that page changes and cleared when the page is sent. Control words take
-turns. The even ones send the next page by plain rotation. The odd ones send
-the next changed page in round-robin order after the last page sent, or the
-next page by rotation when no page has changed. A change is therefore sent
+turns. The even ones send the page that a rotation pointer names and advance
+that pointer, whatever the odd ones send. The odd ones send the next changed
+page in round-robin order after the last changed page sent, or the rotation
+page when no page has changed. The rotation needs its own pointer: rotating
+from the last page sent would starve a page while another page changes before
+every word. A change is therefore sent
 within ``2 * PAGES`` control words, and every page within ``2 * PAGES``
 control words whatever changes.
 
@@ -234,8 +237,11 @@ writes the link entry of the tail. A dequeue moves next-head to head and
 refills next-head from the link entry of the old next-head when three or more
 blocks were queued. An enqueue and a dequeue on one channel in one cycle are
 merged: with one block queued the new block becomes head directly, and with
-two queued it becomes next-head directly. A link RAM write to the entry that
-a refill reads in the same cycle is forwarded to the refill.
+two queued it becomes next-head directly. The refill decision counts an
+enqueue in the same cycle. A link RAM write to the entry that a refill reads
+in the same cycle is forwarded to the refill, and this forwarding is the same
+mechanism as the direct next-head write above. The refill read takes one
+cycle, which is safe because no grant follows in the next cycle.
 
 Scheduler
 ~~~~~~~~~
@@ -247,6 +253,9 @@ is a two-cycle loop. In the first cycle eligibility and the round robin form a
 registered grant. In the second the queue updates head, next-head and count
 and the burst former issues the first bank read. A channel is never granted
 in two consecutive cycles, and no grant is issued in the cycle after a grant.
+The burst former has room while fewer than four blocks lie between grant and
+release, the registered grant included. This matches the four blocks that the
+credit pool leaves for bursts in flight.
 
 Burst former
 ~~~~~~~~~~~~
@@ -344,7 +353,10 @@ Burst check
 ~~~~~~~~~~~
 
 ``rx_burst`` checks the CRC24 at every stream control word and reports each
-control word once, with its fields and its check result. It pairs the data
+control word once, with its fields and its check result. The first control
+word after alignment cannot be checked, because the words before it were not
+seen. It is reported as failing but not counted as a CRC24 error, and the
+burst that it opens is discarded. It pairs the data
 words after a burst control word into beats. A checked control word also
 updates the received calendar.
 
@@ -364,13 +376,15 @@ A burst is discarded, and its block returned, in these cases:
 * its closing control word fails the CRC24 check;
 * the opening control word failed the CRC24 check, so its owner is unknown;
 * it arrives for a channel that is discarding until its next SOP;
-* it has SOP clear for a channel with no open packet, or SOP set for a channel
-  with an open packet (the open packet is then closed with an error first);
-* it has more than 16 beats, or fewer than 16 without EOP;
+* it has SOP clear for a channel with no open packet;
+* it has more than 16 beats, or fewer than 16 without EOP (the open packet is
+  then closed with an error, and the channel discards until its next SOP);
 * no free block is left (an overflow, which the receive reserve prevents
   while the far die obeys the stop bit).
 
-A CRC24 failure or an alignment loss closes every packet that is open at that
+A burst with SOP set for a channel whose packet is still open is kept: the
+open packet is closed with an error first, and the new packet starts. A CRC24
+failure or an alignment loss closes every packet that is open at that
 moment. Each such channel gets an error-marked last beat on the receive
 stream, and discards its bursts until its next SOP. The close is made by
 ``rx_egress``: once the channel's queued blocks of the broken packet have been
@@ -415,15 +429,19 @@ units, leaving four blocks for bursts between grant and release.
      - if c has not borrowed and the pool is not empty, c borrows a unit and
        the bridge issues it a credit (a top-up)
    * - a block of channel c is granted
-     - if the fabric holds no credit of c, the unit goes back to c as a
-       credit, ``GRANT_TO_CREDIT`` cycles after the grant; otherwise it goes
-       back to the pool and c's borrow ends, with no pulse
+     - if c has no committed credit, the unit goes back to c as a credit,
+       ``GRANT_TO_CREDIT`` cycles after the grant; otherwise it goes back to
+       the pool and c's borrow ends, with no pulse
 
-So a channel holds at most two credits, a channel running alone keeps two
+A committed credit is one held by the fabric, one waiting for the port, or
+one in the two-cycle return pipeline. Counting only the credits already at
+the fabric would let a channel end idle with two credits and a borrowed unit
+that never returns to the pool. So a channel holds at most two credits, a channel running alone keeps two
 units in its loop and runs at full rate, and an idle channel settles at one
 credit with nothing borrowed. A grant-return credit always takes the port in
 its cycle. Top-ups and the initial credits take the free cycles, lowest
-channel first.
+channel first, and configuration credits take the cycles that top-ups leave.
+A top-up leaves no earlier than the cycle after its segment start.
 
 Configuration credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -431,6 +449,9 @@ Configuration credits
 The configuration channel has four credits of its own, outside the pool. A
 credit admits one command beat. ``cfg_regs`` returns a credit once the command
 has executed and its response is buffered.
+
+The configuration channel's XON bit is always sent as 0, since no burst is
+ever sent on it.
 
 Receive credits
 ~~~~~~~~~~~~~~~

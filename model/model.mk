@@ -61,6 +61,6 @@ model: model-tools
 
 model-reference:
 	@echo "model-reference: running the reference model tests"
-	$(PYTHON) -m pytest -q $(MODEL_DIR)/test_ilkn_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_DIR)/test_ilkn_model.py
 
 .DEFAULT_GOAL := $(model_saved_goal)
