@@ -2,7 +2,7 @@
 package ilkn_pkg;
 
   // Sizing
-  localparam int CHANNELS      = 64;
+  localparam int CHANNELS      = 48;
   localparam int CHANNEL_BITS  = $clog2(CHANNELS);
   localparam int CONFIG_CHANNEL = CHANNELS - 1;
   localparam int PAGES         = (CHANNELS + 15) / 16;
