@@ -1,6 +1,7 @@
 {
   "top": "ilkn_bridge",
   "files": [
+    "rtl/ilkn_crc_pkg.sv",
     "rtl/ilkn_pkg.sv",
     "rtl/ilkn_sync.sv",
     "rtl/ilkn_reset_sync.sv",
@@ -28,29 +29,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "rx_clk_a", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "rx_clk_b", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "rx_clk_a",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "rx_clk_b",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_a_n", "active": "low", "sync": false},
-    {"port": "rx_rst_b_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_a_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_b_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ilkn_bridge_tb",
-    "files": ["macros/fakeram_256x128.v", "macros/fakeregfile_128x64.v", "tb/ilkn_bridge_tb.sv"],
+    "files": [
+      "macros/fakeram_256x128.v",
+      "macros/fakeregfile_128x64.v",
+      "tb/ilkn_bridge_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ilkn_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,6 +14,7 @@ import ilkn_model as model  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 PACKAGE = REPOSITORY / "rtl" / "ilkn_pkg.sv"
+CRC_PACKAGE = REPOSITORY / "rtl" / "ilkn_crc_pkg.sv"
 
 # CRCs of single words from the initial value, cross-checked against the RTL package
 KNOWN_CRCS = [
@@ -81,7 +82,7 @@ def test_crcs_match_rtl_package(tmp_path):
     bench.write_text("module crc_bench;\n  import ilkn_pkg::*;\n  initial begin\n    "
                      + "\n    ".join(lines) + "\n    $finish;\n  end\nendmodule\n")
     subprocess.run([verilator, "--binary", "-Wno-fatal", "--Mdir", str(tmp_path / "obj"), "-o", "crc_bench",
-                    str(PACKAGE), str(bench)], check=True, capture_output=True)
+                    str(CRC_PACKAGE), str(PACKAGE), str(bench)], check=True, capture_output=True)
     output = subprocess.run([str(tmp_path / "obj" / "crc_bench")], check=True, capture_output=True, text=True).stdout
     results = re.findall(r"^([0-9a-f]{6}) ([0-9a-f]{8})$", output, re.MULTILINE)
     assert [(int(a, 16), int(b, 16)) for a, b in results] == [(c24, c32) for _, c24, c32 in KNOWN_CRCS]

@@ -74,44 +74,11 @@ package ilkn_pkg;
     return c;
   endfunction
 
-  // Build the CRC24 matrix: row j masks the {crc, data} bits that feed result bit j
-  function automatic logic [23:0][87:0] crc24_matrix();
-    logic [23:0][87:0] matrix;
-    logic [87:0]       unit;
-    logic [23:0]       result;
-    matrix = '0;
-    for (int i = 0; i < 88; i++) begin
-      unit = 88'd1 << i;
-      result = crc24_serial(unit[87:64], unit[63:0]);
-      for (int j = 0; j < 24; j++)
-        matrix[j][i] = result[j];
-    end
-    return matrix;
-  endfunction
-
-  // Build the CRC32 matrix likewise
-  function automatic logic [31:0][95:0] crc32_matrix();
-    logic [31:0][95:0] matrix;
-    logic [95:0]       unit;
-    logic [31:0]       result;
-    matrix = '0;
-    for (int i = 0; i < 96; i++) begin
-      unit = 96'd1 << i;
-      result = crc32_serial(unit[95:64], unit[63:0]);
-      for (int j = 0; j < 32; j++)
-        matrix[j][i] = result[j];
-    end
-    return matrix;
-  endfunction
-
-  localparam logic [23:0][87:0] CRC24_MATRIX = crc24_matrix();
-  localparam logic [31:0][95:0] CRC32_MATRIX = crc32_matrix();
-
   // CRC24 of one word as a parity per bit, so synthesis builds balanced XOR trees
   function automatic logic [23:0] crc24_word(input logic [23:0] crc, input logic [63:0] data);
     logic [23:0] result;
     for (int j = 0; j < 24; j++)
-      result[j] = ^({crc, data} & CRC24_MATRIX[j]);
+      result[j] = ^({crc, data} & ilkn_crc_pkg::CRC24_MATRIX[j]);
     return result;
   endfunction
 
@@ -119,7 +86,7 @@ package ilkn_pkg;
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
     logic [31:0] result;
     for (int j = 0; j < 32; j++)
-      result[j] = ^({crc, data} & CRC32_MATRIX[j]);
+      result[j] = ^({crc, data} & ilkn_crc_pkg::CRC32_MATRIX[j]);
     return result;
   endfunction
 
