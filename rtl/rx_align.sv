@@ -25,7 +25,9 @@ module rx_align
   localparam logic [1:0] ENTRY_SYNC    = 2'd2;
   localparam logic [1:0] ENTRY_FRAMING = 2'd3;
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH       = 4;
+  localparam int INDEX_BITS  = $clog2(DEPTH);
+  localparam int COUNT_BITS  = $clog2(DEPTH + 1);
 
   logic link_up_q;
   logic locked_q;
@@ -67,13 +69,13 @@ module rx_align
   for (genvar lane = 0; lane < LANES; lane++) begin : deskew
     logic [63:0] word_q [DEPTH];
     logic [1:0]  class_q [DEPTH];
-    logic [3:0]  write_index_q;
-    logic [3:0]  read_index_q;
-    logic [4:0]  count_q;
+    logic [INDEX_BITS-1:0] write_index_q;
+    logic [INDEX_BITS-1:0] read_index_q;
+    logic [COUNT_BITS-1:0] count_q;
     logic        accept;
 
-    assign lane_full[lane]  = (count_q == 5'(DEPTH));
-    assign lane_ready[lane] = (count_q != 5'd0);
+    assign lane_full[lane]  = (count_q == COUNT_BITS'(DEPTH));
+    assign lane_ready[lane] = (count_q != '0);
     assign accept           = word_valid[lane] && locked_q && !lane_full[lane]
                            && (armed_q[lane] || (!link_up_q && entry_class[lane] == ENTRY_SYNC));
 
@@ -94,18 +96,18 @@ module rx_align
 
     always_ff @(posedge clock) begin
       if (reset || flush) begin
-        write_index_q <= 4'd0;
-        read_index_q  <= 4'd0;
-        count_q       <= 5'd0;
+        write_index_q <= '0;
+        read_index_q  <= '0;
+        count_q       <= '0;
       end else begin
         if (accept)
-          write_index_q <= write_index_q + 4'd1;
+          write_index_q <= write_index_q + 1'b1;
         if (row_pop)
-          read_index_q <= read_index_q + 4'd1;
+          read_index_q <= read_index_q + 1'b1;
         if (accept && !row_pop)
-          count_q <= count_q + 5'd1;
+          count_q <= count_q + 1'b1;
         else if (!accept && row_pop)
-          count_q <= count_q - 5'd1;
+          count_q <= count_q - 1'b1;
       end
     end
 

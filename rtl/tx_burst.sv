@@ -189,14 +189,16 @@ module tx_burst
     end
   end
 
-  // Calendar to send, and the changed flag of each page
+  // Calendar to send, with the configuration channel always off
+  localparam logic [PAGES*16-1:0] DATA_XON = (PAGES*16)'({(CHANNELS-1){1'b1}});
+
   logic [PAGES*16-1:0] xon_padded;
   logic [PAGES*16-1:0] xon_to_send;
   logic [PAGES-1:0]    page_changed;
   logic [PAGES-1:0]    page_changing;
   logic                stop;
 
-  assign xon_padded = (PAGES*16)'(local_xon);
+  assign xon_padded = (PAGES*16)'(local_xon) & DATA_XON;
 
   always_comb begin
     for (int p = 0; p < PAGES; p++)
@@ -205,7 +207,7 @@ module tx_burst
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      xon_to_send <= '0;
+      xon_to_send <= DATA_XON;
       stop        <= 1'b1;
     end else begin
       xon_to_send <= xon_padded;
@@ -223,7 +225,7 @@ module tx_burst
   logic [3:0]            close_bytes;
   logic                  odd_word;
   logic [PAGE_INDEX-1:0] rotation_page;
-  logic [PAGE_INDEX-1:0] last_page;
+  logic [PAGE_INDEX-1:0] last_changed_page;
 
   assign pipeline_advance = word_ready | ~word_valid[0];
 
@@ -240,10 +242,10 @@ module tx_burst
     changed_page   = '0;
     candidate_page = '0;
     for (int k = PAGES; k >= 1; k--) begin
-      if (int'(last_page) + k >= PAGES)
-        candidate_page = PAGE_INDEX'(int'(last_page) + k - PAGES);
+      if (int'(last_changed_page) + k >= PAGES)
+        candidate_page = PAGE_INDEX'(int'(last_changed_page) + k - PAGES);
       else
-        candidate_page = PAGE_INDEX'(int'(last_page) + k);
+        candidate_page = PAGE_INDEX'(int'(last_changed_page) + k);
       if (page_changed[candidate_page]) begin
         changed_found = 1'b1;
         changed_page  = candidate_page;
@@ -371,13 +373,13 @@ module tx_burst
       carry_word <= head_data[127:64];
   end
 
-  // Rotate pages and clear the flag of the page sent
+  // Rotate on even words, follow changes on odd words, and clear the flag of the page sent
   always_ff @(posedge clock) begin
     if (reset) begin
-      odd_word      <= 1'b0;
-      rotation_page <= '0;
-      last_page     <= PAGE_INDEX'(PAGES - 1);
-      page_changed  <= '1;
+      odd_word          <= 1'b0;
+      rotation_page     <= '0;
+      last_changed_page <= PAGE_INDEX'(PAGES - 1);
+      page_changed      <= '0;
     end else begin
       for (int p = 0; p < PAGES; p++) begin
         if (page_changing[p])
@@ -386,9 +388,10 @@ module tx_burst
           page_changed[p] <= 1'b0;
       end
       if (send_control) begin
-        odd_word  <= ~odd_word;
-        last_page <= send_page;
-        if (!(odd_word && changed_found))
+        odd_word <= ~odd_word;
+        if (odd_word && changed_found)
+          last_changed_page <= changed_page;
+        if (!odd_word)
           rotation_page <= (rotation_page == PAGE_INDEX'(PAGES - 1)) ? '0 : rotation_page + 1'b1;
       end
     end

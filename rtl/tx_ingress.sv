@@ -302,8 +302,6 @@ module tx_ingress
   logic [POOL_BITS-1:0]          pool;
   logic                          pool_empty;
   logic [2:0]                    config_waiting;
-  logic                          initial_sweep;
-  logic                          config_turn;
 
   // Look up the granted and the starting channel
   logic granted_committed;
@@ -337,7 +335,7 @@ module tx_ingress
   assign top_up         = start_valid & ~start_borrowed & pool_ready;
 
   // Pick the lowest waiting channel in two levels
-  localparam int GROUPS     = (DATA_CHANNELS + 7) / 8;
+  localparam int GROUPS = (DATA_CHANNELS + 7) / 8;
 
   logic [GROUPS*8-1:0]     waiting_padded;
   logic [GROUPS-1:0]       group_waiting;
@@ -376,14 +374,14 @@ module tx_ingress
 
   assign any_waiting = |group_waiting;
 
-  // Share the free cycles between data top-ups and configuration credits
+  // Give free cycles to top-ups and initial credits, then to configuration credits
   logic port_free;
   logic send_config;
   logic send_data;
 
   assign port_free   = ~grant_returns;
-  assign send_config = port_free & (config_waiting != 3'd0) & (~any_waiting | (~initial_sweep & config_turn));
-  assign send_data   = port_free & any_waiting & ~send_config;
+  assign send_data   = port_free & any_waiting;
+  assign send_config = port_free & ~any_waiting & (config_waiting != 3'd0);
 
   // Drive the credit port
   always_ff @(posedge clock) begin
@@ -445,8 +443,6 @@ module tx_ingress
       pool           <= POOL_BITS'(POOL_UNITS);
       pool_empty     <= (POOL_UNITS == 0);
       config_waiting <= 3'd4;
-      initial_sweep  <= 1'b1;
-      config_turn    <= 1'b0;
     end else begin
       if (grant_to_pool && !top_up) begin
         pool       <= pool + 1'b1;
@@ -460,14 +456,6 @@ module tx_ingress
         config_waiting <= config_waiting + 3'd1;
       else if (send_config && !cfg_credit_return)
         config_waiting <= config_waiting - 3'd1;
-
-      if (!any_waiting || (send_data && waiting_pick[DATA_CHANNELS - 1]))
-        initial_sweep <= 1'b0;
-
-      if (send_config)
-        config_turn <= 1'b0;
-      else if (send_data)
-        config_turn <= 1'b1;
     end
   end
 
