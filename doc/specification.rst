@@ -391,9 +391,10 @@ moment. Each such channel gets an error-marked last beat on the receive
 stream, and discards its bursts until its next SOP. The close is made by
 ``rx_egress``: once the channel's queued blocks of the broken packet have been
 sent, it sends one beat with ``m_rx_tlast`` and ``m_rx_tuser`` high,
-``m_rx_tkeep`` zero and ``m_rx_tdata`` zero. If the last queued block of the
-packet is still waiting, that block's last beat carries ``m_rx_tuser`` and
-``m_rx_tlast`` instead. A close uses one receive credit like any block.
+``m_rx_tkeep`` zero and ``m_rx_tdata`` zero. A close is always such a separate
+beat, and it uses one receive credit like any block. An SOP block that would
+start while its channel's packet is still open at the egress is preceded by a
+close in the same way.
 
 Egress
 ~~~~~~

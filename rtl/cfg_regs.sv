@@ -236,7 +236,7 @@ module cfg_regs
   always_ff @(posedge clock) begin
     if (reset) begin
       control_value <= 12'h800;
-      reserve_value <= 7'd58;
+      reserve_value <= 7'd60;
       threshold_value <= 5'd4;
       lane_restart <= 1'b0;
     end else begin
@@ -271,15 +271,16 @@ module cfg_regs
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // Select the clear last, so that the command decode runs beside the adders
   always_ff @(posedge clock) begin
     if (reset) begin
       crc24_count <= 16'h0;
       crc32_count <= 16'h0;
       discard_count <= 16'h0;
     end else begin
-      crc24_count <= saturating_add(clear_crc24 ? 16'h0 : crc24_count, {3'b000, event_crc24});
-      crc32_count <= saturating_add(clear_crc32 ? 16'h0 : crc32_count, crc32_events);
-      discard_count <= saturating_add(clear_discard ? 16'h0 : discard_count, {3'b000, event_discard});
+      crc24_count <= clear_crc24 ? {15'h0, event_crc24} : saturating_add(crc24_count, {3'b000, event_crc24});
+      crc32_count <= clear_crc32 ? {12'h0, crc32_events} : saturating_add(crc32_count, crc32_events);
+      discard_count <= clear_discard ? {15'h0, event_discard} : saturating_add(discard_count, {3'b000, event_discard});
     end
   end
 
@@ -290,7 +291,7 @@ module cfg_regs
   logic [31:0]      response_value;
   logic             response_pop;
 
-  assign response_value = write ? written_value : read_value;
+  assign response_value = ~(opcode_known & address_known) ? 32'h0 : (write ? written_value : read_value);
   assign response_pop = response_taken & (response_count != 3'd0);
 
   always_ff @(posedge clock) begin

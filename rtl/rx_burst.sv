@@ -39,29 +39,37 @@ module rx_burst
   // CRC24 after the initial value and one zero word, the base of a word after a control word
   localparam logic [23:0] CRC_AFTER_INIT = crc24_word(CRC_INIT, 64'h0);
 
-  // Build the XOR taps of the CRC24 as constant matrices
+  // Advance the CRC24 by one zero bit
+  function automatic logic [23:0] shift_zero(input logic [23:0] crc_value, input logic [23:0] polynomial);
+    return {crc_value[22:0], 1'b0} ^ (crc_value[23] ? polynomial : 24'h0);
+  endfunction
+
+  // Build the XOR taps of the CRC24 as constant matrices; data bit i leaves the polynomial shifted i times
   function automatic logic [23:0][63:0] data_taps(input int zero_words);
     logic [23:0][63:0] taps;
+    logic [23:0] polynomial;
     logic [23:0] column;
-    taps = '0;
+    polynomial = crc24_word(24'h0, 64'h1);
+    column = polynomial;
+    for (int k = 0; k < 64 * zero_words; k++)
+      column = shift_zero(column, polynomial);
     for (int i = 0; i < 64; i++) begin
-      column = crc24_word(24'h0, 64'h1 << i);
-      for (int k = 0; k < zero_words; k++)
-        column = crc24_word(column, 64'h0);
       for (int j = 0; j < 24; j++)
         taps[j][i] = column[j];
+      column = shift_zero(column, polynomial);
     end
     return taps;
   endfunction
 
   function automatic logic [23:0][23:0] state_taps(input int zero_words);
     logic [23:0][23:0] taps;
+    logic [23:0] polynomial;
     logic [23:0] column;
-    taps = '0;
+    polynomial = crc24_word(24'h0, 64'h1);
     for (int i = 0; i < 24; i++) begin
       column = 24'h1 << i;
-      for (int k = 0; k < zero_words; k++)
-        column = crc24_word(column, 64'h0);
+      for (int k = 0; k < 64 * zero_words; k++)
+        column = shift_zero(column, polynomial);
       for (int j = 0; j < 24; j++)
         taps[j][i] = column[j];
     end
@@ -85,26 +93,37 @@ module rx_burst
   assign input_link_up = link_up;
 
   // Classify the two words
-  logic [1:0]       is_control;
-  logic [1:0]       is_data;
-  logic [1:0][63:0] covered_word;
+  logic [1:0] is_control;
+  logic [1:0] is_data;
 
   for (genvar i = 0; i < 2; i++) begin : classify
     assign is_control[i] = input_valid[i] & input_control[i] & input_word[i][CW_CONTROL];
     assign is_data[i] = input_valid[i] & ~input_control[i];
-    assign covered_word[i] = is_control[i] ? {input_word[i][63:24], 24'h0} : input_word[i];
   end
 
-  // Fold each word into its CRC24 contributions
+  // Fold each word into its CRC24 contributions, the CRC field apart so that a control word can drop it last
+  logic [23:0] word0_high;
+  logic [23:0] word0_field;
+  logic [23:0] word0_then_high;
+  logic [23:0] word0_then_field;
+  logic [23:0] word1_high;
+  logic [23:0] word1_field;
   logic [23:0] word0_alone;
   logic [23:0] word0_then_word;
   logic [23:0] word1_alone;
 
   for (genvar j = 0; j < 24; j++) begin : fold
-    assign word0_alone[j] = ^(covered_word[0] & WORD_TAPS[j]);
-    assign word0_then_word[j] = ^(covered_word[0] & WORD_THEN_ZERO_TAPS[j]);
-    assign word1_alone[j] = ^(covered_word[1] & WORD_TAPS[j]);
+    assign word0_high[j] = ^(input_word[0][63:24] & WORD_TAPS[j][63:24]);
+    assign word0_field[j] = ^(input_word[0][23:0] & WORD_TAPS[j][23:0]);
+    assign word0_then_high[j] = ^(input_word[0][63:24] & WORD_THEN_ZERO_TAPS[j][63:24]);
+    assign word0_then_field[j] = ^(input_word[0][23:0] & WORD_THEN_ZERO_TAPS[j][23:0]);
+    assign word1_high[j] = ^(input_word[1][63:24] & WORD_TAPS[j][63:24]);
+    assign word1_field[j] = ^(input_word[1][23:0] & WORD_TAPS[j][23:0]);
   end
+
+  assign word0_alone = word0_high ^ (is_control[0] ? 24'h0 : word0_field);
+  assign word0_then_word = word0_then_high ^ (is_control[0] ? 24'h0 : word0_then_field);
+  assign word1_alone = word1_high ^ (is_control[1] ? 24'h0 : word1_field);
 
   // Select the words that the running CRC24 covers
   logic uses_word0;
@@ -147,14 +166,14 @@ module rx_burst
       held_valid_next = 1'b0;
     end else if (is_control[0]) begin
       // An odd word left before the control word is fill
-      report = synced;
+      report = 1'b1;
       synced_next = 1'b1;
       in_burst_next = synced & input_word[0][CW_BURST];
       held_valid_next = synced & input_word[0][CW_BURST] & is_data[1];
       held_word_next = input_word[1];
     end else if (is_control[1]) begin
       pair_valid = in_burst & held_valid & is_data[0];
-      report = synced;
+      report = 1'b1;
       synced_next = 1'b1;
       in_burst_next = synced & input_word[1][CW_BURST];
       held_valid_next = 1'b0;
@@ -199,6 +218,7 @@ module rx_burst
   // Stage A registers
   logic         stage_a_control;
   logic         stage_a_report;
+  logic         stage_a_unchecked;
   logic         stage_a_word0;
   logic         stage_a_word1;
   logic         stage_a_data_after;
@@ -213,12 +233,14 @@ module rx_burst
     if (reset) begin
       stage_a_control <= 1'b0;
       stage_a_report <= 1'b0;
+      stage_a_unchecked <= 1'b0;
       stage_a_word0 <= 1'b0;
       stage_a_word1 <= 1'b0;
       stage_a_beat_valid <= 1'b0;
     end else begin
       stage_a_control <= has_control & input_link_up;
       stage_a_report <= report & link_up;
+      stage_a_unchecked <= ~synced;
       stage_a_word0 <= uses_word0;
       stage_a_word1 <= uses_word1;
       stage_a_beat_valid <= pair_valid & link_up;
@@ -278,6 +300,7 @@ module rx_burst
 
   // Stage B registers
   logic         stage_b_report;
+  logic         stage_b_unchecked;
   logic [23:0]  stage_b_crc;
   logic [62:0]  stage_b_control_word;
   logic         stage_b_beat_valid;
@@ -286,9 +309,11 @@ module rx_burst
   always_ff @(posedge clock) begin
     if (reset) begin
       stage_b_report <= 1'b0;
+      stage_b_unchecked <= 1'b0;
       stage_b_beat_valid <= 1'b0;
     end else begin
       stage_b_report <= stage_a_report & link_up;
+      stage_b_unchecked <= stage_a_unchecked;
       stage_b_beat_valid <= stage_a_beat_valid & link_up;
     end
   end
@@ -301,10 +326,12 @@ module rx_burst
 
   // Compare the CRC24 and decode the fields
   logic                    crc_match;
+  logic                    checked;
   logic [6:0]              channel_field;
   logic [PAGE_BITS-1:0]    page_field;
 
   assign crc_match = stage_b_crc == stage_b_control_word[23:0];
+  assign checked = crc_match & ~stage_b_unchecked;
   assign channel_field = stage_b_control_word[CW_CHANNEL_LSB +: 7];
   assign page_field = stage_b_control_word[CW_PAGE_LSB +: PAGE_BITS];
 
@@ -316,14 +343,14 @@ module rx_burst
       beat_valid <= 1'b0;
     end else begin
       control_valid <= stage_b_report & link_up;
-      calendar_valid <= stage_b_report & link_up & crc_match & (page_field < PAGE_BITS'(PAGES));
-      crc24_error <= stage_b_report & link_up & ~crc_match;
+      calendar_valid <= stage_b_report & link_up & checked & (page_field < PAGE_BITS'(PAGES));
+      crc24_error <= stage_b_report & link_up & ~crc_match & ~stage_b_unchecked;
       beat_valid <= stage_b_beat_valid & link_up;
     end
   end
 
   always_ff @(posedge clock) begin
-    control_crc_ok <= crc_match;
+    control_crc_ok <= checked;
     control_burst <= stage_b_control_word[CW_BURST];
     control_sop <= stage_b_control_word[CW_SOP];
     control_eop <= stage_b_control_word[CW_EOP];

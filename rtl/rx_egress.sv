@@ -210,7 +210,7 @@ module rx_egress
       above_last <= {CHANNELS{1'b1}} << (select_channel + 1'b1);
   end
 
-  // Decide between the head block and a close
+  // Decide between the head block and a close; the queue manager relies on the channel staying put until the dequeue
   logic has_block;
   logic close_now;
   logic is_response;
