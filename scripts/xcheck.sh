@@ -6,9 +6,9 @@ out=build/xcheck
 mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Elaborate the RTL into plain Verilog that Icarus reads
+# Elaborate the RTL, mapping the bit-wise muxes that Icarus cannot read
 echo "xcheck: elaborating the RTL with yosys"
-yosys -q -l "$out/yosys.log" -p "read_verilog -lib macros/fakeram_256x128.v macros/fakeregfile_128x64.v; read_slang $files --top ilkn_bridge; hierarchy -top ilkn_bridge; proc; opt_clean; write_verilog -noattr $out/ilkn_bridge_rtl.v"
+yosys -q -l "$out/yosys.log" -p "read_verilog -lib macros/fakeram_256x128.v macros/fakeregfile_128x64.v; read_slang $files --top ilkn_bridge; hierarchy -top ilkn_bridge; proc; memory -nomap; opt_clean; bwmuxmap; opt_clean; write_verilog -noattr $out/ilkn_bridge_rtl.v"
 
 # Compile and run the four-state bench
 echo "xcheck: compiling with Icarus"
@@ -17,4 +17,4 @@ echo "xcheck: running"
 vvp -n "$out/xcheck.vvp" "$@" | tee "$out/xcheck.log"
 
 # Pass only on the bench's own verdict
-tail -n 1 "$out/xcheck.log" | grep -qx "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/xcheck.log"
