@@ -169,14 +169,15 @@ class CalendarSender:
                 candidate = (self.last_page + k) % self.pages
                 if self.changed[candidate]:
                     page = candidate
+                    self.last_page = page
                     break
 
-        # Even words and odd words without a change use their own rotation pointer
+        # Even words send the rotation page and advance it; odd words without a change send it as it stands
         if page is None:
             page = self.rotation
-            self.rotation = (self.rotation + 1) % self.pages
+            if not self.odd:
+                self.rotation = (self.rotation + 1) % self.pages
         self.changed[page] = False
-        self.last_page = page
         self.odd = not self.odd
         bits = sum(self.xon[16 * page + i] << i for i in range(16))
         return page, bits
@@ -508,8 +509,6 @@ class ReceivePath:
             reason = "channel discards until its next SOP"
         elif not burst.sop and channel not in self.open_packets:
             reason = "SOP clear with no open packet"
-        elif burst.sop and channel in self.open_packets:
-            reason = "SOP set with an open packet"
         elif not 1 <= len(beats) <= BLOCK_BEATS or (len(beats) < BLOCK_BEATS and not closing.eop):
             reason = "wrong beat count"
         if burst.allocated:
@@ -517,6 +516,10 @@ class ReceivePath:
         if reason:
             self.discard(channel, burst.good)
             return
+
+        # Close a packet that a new SOP finds open, and keep the new packet
+        if burst.sop and channel in self.open_packets:
+            self.close_packet(channel)
         self.discarding.discard(channel)
         self.queues[channel].append(ReceivedBlock(channel, beats, burst.sop, closing.eop, closing.last_bytes))
         if closing.eop:
@@ -533,12 +536,7 @@ class ReceivePath:
             self.close_packet(channel)
 
     def close_packet(self, channel):
-        queue = self.queues[channel]
-        if queue and not queue[-1].eop and not queue[-1].error:
-            queue[-1].eop = True
-            queue[-1].error = True
-        else:
-            queue.append(ReceivedBlock(channel, [], False, True, 0, True))
+        self.queues[channel].append(ReceivedBlock(channel, [], False, True, 0, True))
         self.open_packets.discard(channel)
         self.discarding.add(channel)
 

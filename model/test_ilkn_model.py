@@ -438,7 +438,8 @@ def run_path(*bursts, take_before=None, path=None):
     ([(1, False, True, 2, False)], 1),
     ([(1, True, False, 2, False)], 1),
     ([(1, True, True, 17, False)], 1),
-    ([(1, True, False, 16, False), (1, True, True, 1, False)], 1),
+    # A new SOP on an open packet closes that packet and is kept
+    ([(1, True, False, 16, False), (1, True, True, 1, False)], 0),
     ([(1, True, True, 2, True)], 1),
     ([(63, True, True, 1, False)], 1),
 ])
@@ -462,7 +463,7 @@ def test_overflow_discards_and_closes_open_packet():
     path = run_path((1, True, False, 16, False), (1, False, True, 3, False),
                     path=model.ReceivePath(blocks=1, reserve=0))
     assert "overflow" in path.errors and path.discard_count == 1
-    assert [(b.eop, b.error) for b in path.queues[1]] == [(True, True)]
+    assert [(b.eop, b.error) for b in path.queues[1]] == [(False, False), (True, True)]
     assert path.discarding == {1} and path.free == 0
 
 
@@ -471,9 +472,10 @@ def test_crc24_failure_closes_open_packets():
     path = run_path(*bursts, take_before=(3, 2))
     assert path.crc24_count == 1 and path.discard_count == 2
 
-    # Channel 1's waiting block takes the error mark, channel 2's block has left, so it gets a close beat
-    assert [(b.eop, b.error) for b in path.queues[1]] == [(True, True)]
-    assert path.take(1)[-1][2:] == (True, True)
+    # Every open packet gets a separate close beat after its queued blocks
+    assert [(b.eop, b.error) for b in path.queues[1]] == [(False, False), (True, True)]
+    assert path.take(1)[-1][2:] == (False, False)
+    assert path.take(1) == [(0, 0, True, True)]
     assert path.take(2) == [(0, 0, True, True)]
     assert path.discarding == {1, 2}
 
