@@ -14,8 +14,9 @@ create_generated_clock -name tx_clk_b -source [get_ports core_clk] -divide_by 1 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Functional use of the test ports
+# Functional use: test_mode low selects the functional clocks at the clock muxes and lets the resets act
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects each scan flop's functional input and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates, 10% on the macros since they have a typical view only

@@ -5,8 +5,9 @@ create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Shift: test mode selects scan_clk and releases the internal resets, scan_en selects the scan inputs
+# Shift: test_mode high selects scan_clk at the clock muxes and holds the internal resets inactive
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects each scan flop's scan input and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 # Derates, 10% on the macros since they have a typical view only

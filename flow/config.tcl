@@ -29,8 +29,8 @@ proc kit_lef {vt} {
 # Macro instances by unit: the bank wrappers and the link RAM of each queue manager
 set tx_bank_pattern tx_banks.*
 set rx_bank_pattern rx_banks.*
-set tx_link_pattern queue.*
-set rx_link_pattern rx_queue_manager.*
+set tx_link_pattern queue.tx_link.*
+set rx_link_pattern rx_queue_manager.rx_link.*
 
 set macro_libs [lmap master $macro_masters { file join $lib_dir $master.lib }]
 set macro_lefs [lmap master $macro_masters { file join $lef_dir $master.lef }]
@@ -52,7 +52,7 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and DFFLQN
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# Placement and timing
+# Timing corners and routing layers of the physical stages
 set place_vts {L SL}
 set slow_corner SS
 set fast_corner FF

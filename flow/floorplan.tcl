@@ -2,8 +2,12 @@
 source flow/common.tcl
 
 read_physical_views
+read_timing_views slow
 read_verilog $build_dir/1_synth.v
 link_design $design
+
+# Remove the buffers that ABC put in; repair after placement buffers again where wires need it
+remove_buffers
 
 set db [ord::get_db]
 set site_width 0.054
@@ -97,7 +101,8 @@ set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
 # Place each bank row as four face-to-face pairs, pin edges toward a shared channel
-set channel_width [expr {($core_width - 8 * $bank_width) / 4}]
+# Keep the channel a whole number of database units, so that abutted macros meet exactly
+set channel_width [microns [expr {([dbu $core_width] - 8 * [dbu $bank_width]) / 4}]]
 if {$channel_width < $min_channel_width} {
   error "bank channels of [format %.2f $channel_width] um are narrower than $min_channel_width um"
 }

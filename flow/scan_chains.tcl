@@ -103,23 +103,27 @@ proc chain_order {flops} {
   return $ordered
 }
 
-# Take the driver of a scan output port away; synthesis tied it low
+# Take a scan output port off the constant that synthesis tied it to, which may be shared with other loads
 proc free_scan_output {port} {
   set net [$port getNet]
   if {$net eq "NULL"} {
     return
   }
+  set driver NULL
   foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} continue
-    set driver [$term getInst]
-    if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-      error "[$port getName] is driven by [$driver getName], not by a tie"
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
     }
-    odb::dbInst_destroy $driver
+  }
+  if {$driver ne "NULL" && ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    error "[$port getName] is driven by [$driver getName], not by a tie"
   }
   $port disconnect
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+  } elseif {[$net getName] eq [$port getName]} {
+    $net rename "[string map {[ _ ] {}} [$port getName]]_constant"
   }
 }
 

@@ -19,23 +19,25 @@ read_slang --top $design --keep-hierarchy {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
-# Keep the clock wrappers apart through mapping, so that each forwarded clock keeps its own inverter
-foreach wrapper $clock_wrappers {
-  setattr -mod -set keep_hierarchy 1 ${wrapper}*
-}
-
-# Elaborate and flatten the rest
-synth -top $design -flatten -noabc -run :fine
-opt -purge
+# Map to generic gates module by module
+synth -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check
-opt_clean -purge
 
 # Gate the clocks of wide enabled register groups; scan ties SE to scan_en
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_width
 
-# Name each flop after the register bit it holds
+# Name each flop after the register bit it holds in its own module, before flattening
+# prefixes the instance path; after it, a unit's output flops would take the top level's net names
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+
+# Flatten all but the clock wrappers, which stay apart through mapping so that each forwarded
+# clock keeps its own inverter
+foreach wrapper $clock_wrappers {
+  setattr -mod -set keep_hierarchy 1 ${wrapper}*
+}
+flatten
+opt -purge
 
 # Map flops, then logic for the core clock
 dfflibmap -liberty $dff_lib {*}$dont_use_args

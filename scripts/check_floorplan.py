@@ -24,7 +24,7 @@ def read_settings(config):
     design = Design(tech)
     design.evalTclString(f"source {config}")
     names = ["target_utilization", "aspect_ratio", "max_route_layer", "min_route_layer", "signal_layers",
-             "m7_band_width", "m7_band_pitch", "min_channel_width", "macro_halo", "pin_layer",
+             "m7_band_width", "m7_band_pitch", "m7_band_offset", "min_channel_width", "macro_halo", "pin_layer",
              "scan_chain_count", "core_chains", "rx_a_chain", "rx_b_chain",
              "tx_bank_pattern", "rx_bank_pattern", "tx_link_pattern", "rx_link_pattern"]
     return {name: design.evalTclString(f"set {name}") for name in names}
@@ -197,15 +197,22 @@ def check_keepouts(layout, settings):
             bands.append((box.xMin(), box.xMax(), box.yMin(), box.yMax()))
     bands.sort()
     die = layout.die
-    covered = sum(right - left for left, right, _, _ in bands)
-    share = covered / die.dx()
+    offset = float(settings["m7_band_offset"])
+    expected = []
+    left = offset
+    while left < layout.um(die.xMax()):
+        expected.append((round(left * layout.unit), min(round((left + band_width) * layout.unit), die.xMax())))
+        left += pitch
+    found = [(left, right) for left, right, _, _ in bands]
     full_height = all(bottom <= die.yMin() and top >= die.yMax() for _, _, bottom, top in bands)
-    widths_ok = all(abs(layout.um(right - left) - band_width) < 1e-3 or right >= die.xMax()
-                    for left, right, _, _ in bands)
-    pitches = {round(layout.um(b[0] - a[0]), 3) for a, b in zip(bands, bands[1:])}
-    check("keepout/m7_bands", bands != [] and full_height and widths_ok and pitches <= {pitch}
-          and abs(share - band_width / pitch) < 0.03,
-          f"{len(bands)} bands cover {100 * share:.1f}% of M7 across the block, pitches {sorted(pitches)} um")
+    missing = [band for band in expected if band not in found]
+    extra = [band for band in found if band not in expected]
+    share = sum(right - left for left, right in found) / die.dx()
+    check("keepout/m7_bands", not missing and not extra and full_height,
+          f"{len(found)} bands of {band_width} um every {pitch} um cover {100 * share:.1f}% of M7 across the block"
+          + (f", {len(missing)} missing, such as x = {layout.um(missing[0][0]):.1f} um" if missing else "")
+          + (f", {len(extra)} out of the pattern" if extra else "")
+          + ("" if full_height else ", not all of the block's height"))
 
     straps = 0
     crossing = []

@@ -30,3 +30,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after placement, so the synthesized netlist has no chains"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode: 20% of the 5 ns scan period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Crossings between the receive groups and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_lanes*.capture.write_pointer_q*", "rx_lanes*.capture.write_active_q*", "rx_lanes*.decode.read_pointer_q*", "rx_lanes*.decode.read_active_q*"]
+reason = "Gray-coded FIFO pointers and the reset release handshake of each lane, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rx_lanes*.capture.entry_q*"]
+reason = "FIFO words, taken by the core side only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rx_rst_a_n", "rx_rst_b_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through the reset synchronizers of each domain"
