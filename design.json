@@ -72,13 +72,22 @@
     "files": [
       "macros/fakeram_256x128.v",
       "macros/fakeregfile_128x64.v",
+      "tb/ilkn_bench_pkg.sv",
       "tb/ilkn_bridge_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=xoff",
+      "+test=reset",
+      "+test=lane_errors",
+      "+test=credits",
+      "+test=config",
+      "+test=queue_depth",
+      "+test=far_die",
+      "+test=calendar"
     ]
   },
   "spec": "doc/specification.rst",
