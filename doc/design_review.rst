@@ -24,7 +24,7 @@ plan, S1 to S6 from a second review of the plan and the requirements.
        ``2 * FAST_HOLD`` cycles, longer than the checked path takes for the
        same word (specification, Received calendar). This replaces the
        metaframe-position tag of the plan, see S5.
-     - flow-control model; bench run ``xoff``
+     - flow-control model; bench run ``xoff`` (11 cycles worst, against 20)
    * - R2
      - A lock loss in one lane group stops every burst, and the scheduler
        keeps granting on stale XON state during the relock.
@@ -38,7 +38,7 @@ plan, S1 to S6 from a second review of the plan and the requirements.
      - high
      - One owned unit per data channel and a shared pool from which an active
        channel borrows a second.
-     - bench run ``credits``; flow-control model
+     - bench runs ``credits`` and ``workload``; flow-control model
    * - R4
      - With the transmit side idle, an XOFF never leaves and the receive pool
        overflows.
@@ -51,7 +51,9 @@ plan, S1 to S6 from a second review of the plan and the requirements.
      - high
      - Delay cells matched to the output flops' clock-to-output in the
        ``tx_clk`` path.
-     - per-lane transmit skew script and the port budget checks, SS and FF
+     - per-lane transmit skew script and the port budget checks, SS and FF;
+       not run yet, since the clock tree is not built (placement alone misses
+       the budget by 62 ps, as this finding predicts)
    * - R6
      - No receive reserve was derived.
      - medium
@@ -63,7 +65,8 @@ plan, S1 to S6 from a second review of the plan and the requirements.
      - medium
      - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` on
        every crossing in both modes, words bounded no longer than pointers.
-     - signoff early run; crossings and constrained checks
+     - signoff early run (constrained and exceptions pass in both modes);
+       the crossings check needs the final netlist and has not run
    * - R8
      - ``rst_n`` lets a transfer complete on the reset edge, and the fabric
        keeps stale credits.
@@ -88,13 +91,14 @@ plan, S1 to S6 from a second review of the plan and the requirements.
      - Reserving every third M7 track leaves room only for thin supply straps.
      - medium
      - The chiplet's third of M7 is kept as 10 um bands every 30 um.
-     - IR drop check; floorplan check script
+     - floorplan check script (bands present); IR drop not run yet
    * - R12
      - A core sized from synthesized area at 53% ends at 56 to 58%.
      - medium
      - Core sized from synthesized area plus scan, taps, hold buffers and
        growth, and utilization measured on the routed design.
-     - utilization script on the routed design
+     - utilization script on the routed design, not written yet (49.5% at
+       placement)
    * - R13
      - The Gray pointer synchronizer can take four cycles, not three.
      - low
