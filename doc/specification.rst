@@ -382,7 +382,8 @@ A burst is discarded, and its block returned, in these cases:
 * it has more than 16 beats, or fewer than 16 without EOP (the open packet is
   then closed with an error, and the channel discards until its next SOP);
 * no free block is left (an overflow, which the receive reserve prevents
-  while the far die obeys the stop bit).
+  while the far die obeys the stop bit). The open packet of the channel is
+  then closed with an error, and the channel discards until its next SOP.
 
 A burst with SOP set for a channel whose packet is still open is kept: the
 open packet is closed with an error first, and the new packet starts. A CRC24

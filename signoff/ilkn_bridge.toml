@@ -24,6 +24,12 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Power from the workload's steady window, without the link bring-up
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
