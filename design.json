@@ -87,7 +87,8 @@
       "+test=config",
       "+test=queue_depth",
       "+test=far_die",
-      "+test=calendar"
+      "+test=calendar",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

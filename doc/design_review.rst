@@ -59,7 +59,8 @@ plan, S1 to S6 from a second review of the plan and the requirements.
      - medium
      - Reserve derived in the specification (Receive reserve) and a stop bit
        raised at it.
-     - bench run ``credits`` (32-byte bursts, egress held)
+     - bench runs ``credits`` (32-byte bursts, egress held) and ``overflow``
+       (a far die that ignores the stop bit)
    * - R7
      - Crossing data words had no bound and were timed as synchronous paths.
      - medium
