@@ -34,3 +34,12 @@ folder gives the report lines and what followed from it.
      - not routed
      - not routed
      - 18,183
+   * - ``bench-first``
+     - ``26d8b5f``, ``fd2cf34``
+     - RTL bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -24,8 +24,9 @@ tree, routing, GDS and a whole sign-off run are the next work.
 | Receive lanes | 180 ps either side of the rx_clk edge | +120 ps at the capture flops after placement | `place-first`, `fde195d` |
 | Shift mode | 5 ns scan clock | setup met, +602.9 ps | `place-first`, `fde195d` |
 | Hold | 8 ps uncertainty, SS and FF | -9.3 ps before the clock tree and hold repair | `place-first`, `fde195d` |
-| Throughput, each direction | a beat on 90% of cycles | BENCH_FIGURES | `bench` |
-| XOFF bound | next grant blocked within 20 cycles | BENCH_XOFF | `bench` |
+| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive (link capacity 92.1% at the workload's 512-block metaframe) | `signoff --only bench`, `26d8b5f` |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst of twelve events | `signoff --only bench`, `26d8b5f` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 20 of 30 (open), control bar met | `signoff --only mutants`, `fd2cf34` |
 | Planned size | 50,000 placed instances | 112,481 placed at 48 channels; corrected to about 130,000 | `synth-channels`, `place-first` |
 | Utilization | 53% routed | 49.5% at placement | `place-first`, `fde195d` |
 | SLVT share | at most 32% of cells | 0.2% at placement | `place-first`, `fde195d` |
