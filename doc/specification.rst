@@ -686,6 +686,28 @@ maximum delay without clock latency and no hold check, in both modes. The
 FIFO words' bound is no longer than the pointers' bound, so a word has
 settled when its pointer is seen.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in the constraints has its reason written above it. Three
+kinds need more than a reason, because they act on paths inside one clock or
+shift an edge.
+
+* The transmit lane outputs are checked against the same falling edge of
+  their forwarded clock that launches them (multicycle 0 for setup, -1 for
+  hold). The data and the clock leave on one edge of ``core_clk``, so the
+  budget is their difference at the pins, which is what the 70 ps window
+  states.
+* In shift, the crossings between the receive capture logic and the lane
+  decoders both run on ``scan_clk``, so their bound and their waived hold
+  check lie inside one clock. While ``scan_en`` is 1, which the shift mode
+  sets by case analysis, every scanned flop loads its scan input, so a value
+  on the functional path into such a flop is never captured, and neither a
+  late nor an early arrival there can change what the chains shift. The
+  bound is kept so that the path still has one.
+* In shift the forwarded clock ports carry ``scan_clk``, which nothing
+  samples, so they have no check.
+
 Floorplan
 ---------
 
