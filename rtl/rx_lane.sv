@@ -31,46 +31,15 @@ module rx_lane
 
   localparam logic [31:0] CRC_ONES = 32'hFFFF_FFFF;
 
-  // CRC32 as XOR masks. The bit-serial crc32_word gives a chain of XORs that synthesis does not
-  // rebalance, so each result bit is formed instead as the parity of the masked data or state.
-  function automatic logic [32*64-1:0] crc_data_masks();
-    logic [32*64-1:0] masks;
-    logic [31:0]      column;
-    for (int i = 0; i < 64; i++) begin
-      column = crc32_word(32'h0000_0000, 64'h1 << i);
-      for (int j = 0; j < 32; j++)
-        masks[64*j + i] = column[j];
-    end
-    return masks;
-  endfunction
+  localparam logic [31:0] CRC_SYNC_START = crc32_word(32'hFFFF_FFFF, 64'h0);
 
-  function automatic logic [32*32-1:0] crc_state_masks();
-    logic [32*32-1:0] masks;
-    logic [31:0]      column;
-    for (int i = 0; i < 32; i++) begin
-      column = crc32_word(32'h1 << i, 64'h0);
-      for (int j = 0; j < 32; j++)
-        masks[32*j + i] = column[j];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [32*64-1:0] CRC_DATA_MASK  = crc_data_masks();
-  localparam logic [32*32-1:0] CRC_STATE_MASK = crc_state_masks();
-  localparam logic [31:0]      CRC_SYNC_START = crc32_word(32'hFFFF_FFFF, 64'h0);
-
+  // Split the CRC32 step into its data and state terms, which the package's parity form keeps linear
   function automatic logic [31:0] crc_data_term(input logic [63:0] data);
-    logic [31:0] term;
-    for (int j = 0; j < 32; j++)
-      term[j] = ^(data & CRC_DATA_MASK[64*j +: 64]);
-    return term;
+    return crc32_word(32'h0000_0000, data);
   endfunction
 
   function automatic logic [31:0] crc_state_step(input logic [31:0] state);
-    logic [31:0] step;
-    for (int j = 0; j < 32; j++)
-      step[j] = ^(state & CRC_STATE_MASK[32*j +: 32]);
-    return step;
+    return crc32_word(state, 64'h0);
   endfunction
 
   // Lock thresholds in blocks
