@@ -245,6 +245,12 @@ in the same cycle is forwarded to the refill, and this forwarding is the same
 mechanism as the direct next-head write above. The refill read takes one
 cycle, which is safe because no grant follows in the next cycle.
 
+Because a data channel holds at most two units, a transmit queue holds at most
+two blocks, so the transmit link RAM is written and read only if the credit
+rules are broken. The receive queues, which have no such limit, use theirs.
+The transmit link RAM and its refill logic are kept so that both queue
+managers stay one design, and the mutant check cannot reach them.
+
 Scheduler
 ~~~~~~~~~
 

@@ -26,7 +26,7 @@ tree, routing, GDS and a whole sign-off run are the next work.
 | Hold | 8 ps uncertainty, SS and FF | -9.3 ps before the clock tree and hold repair | `place-first`, `fde195d` |
 | Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive (link capacity 92.1% at the workload's 512-block metaframe) | `signoff --only bench`, `26d8b5f` |
 | XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst of twelve events | `signoff --only bench`, `26d8b5f` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 20 of 30 (open), control bar met | `signoff --only mutants`, `fd2cf34` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `signoff --only mutants`, build of `7381cab` with the bench of the next commit |
 | Planned size | 50,000 placed instances | 112,481 placed at 48 channels; corrected to about 130,000 | `synth-channels`, `place-first` |
 | Utilization | 53% routed | 49.5% at placement | `place-first`, `fde195d` |
 | SLVT share | at most 32% of cells | 0.2% at placement | `place-first`, `fde195d` |
