@@ -47,6 +47,15 @@ clock (the bench did not watch ``tx_clk_a``), a lane whose fast XOFF is
 ignored (no XOFF event fell on that lane), a counter cleared by a write to
 another register, and the transmit link RAM refill, which a transmit queue
 never reaches, since the credits allow a channel at most two queued blocks.
-The mutant shortfall stands in ``signoff/pending``.
+Better tests for those survivors followed (commit ``022a3cc``): the bench now
+checks the forwarded clocks, an XOFF and its hold on every lane and page,
+counters against writes to other registers, frame lock at the fourth sync,
+round-robin grants at queue depth two on every channel, and a close behind a
+stalled egress. The next mutant run caught 26 of 30 and 19 of 20, meeting
+both bars. Its remaining survivors are the transmit link RAM path, which no
+legal traffic reaches, the exact release cycle of the core reset, which the
+specification does not state, a reset value that only moves the word-lock
+search by one block, and a first-and-last metaframe word that a metaframe of
+at least 64 blocks never has.
 
 Not run: coverage, gate-level simulation, and every layout and timing check.

@@ -85,5 +85,15 @@ about 9 ps are left to hold repair after the clock tree.
      - 
      - 0.2%
 
+The flow's CI check failed on the first globally placed database of the
+real RTL, which shows that it can fail: the unused upper data pins of both
+link RAMs were left undriven by synthesis, so timing saw them as
+unconstrained endpoints (``ci_checks.func.log``)::
+
+   FAIL  func/timing: 92 objects: Warning: There are 94 unconstrained endpoints.
+           queue.tx_link.macro/wdata_in[18]
+
+Synthesis now ties constant pins to tie cells, and the check passes.
+
 Not run or not checked: the clock tree, routing, IR drop, and any check of
 the power grid vias beyond connectivity.
