@@ -93,7 +93,8 @@ unconstrained endpoints (``ci_checks.func.log``)::
    FAIL  func/timing: 92 objects: Warning: There are 94 unconstrained endpoints.
            queue.tx_link.macro/wdata_in[18]
 
-Synthesis now ties constant pins to tie cells, and the check passes.
+A later revision of the flow connects those pins, and the check passes on
+the same RTL.
 
 Not run or not checked: the clock tree, routing, IR drop, and any check of
 the power grid vias beyond connectivity.
