@@ -24,8 +24,8 @@ tree, routing, GDS and a whole sign-off run are the next work.
 | Receive lanes | 180 ps either side of the rx_clk edge | +120 ps at the capture flops after placement | `place-first`, `fde195d` |
 | Shift mode | 5 ns scan clock | setup met, +602.9 ps | `place-first`, `fde195d` |
 | Hold | 8 ps uncertainty, SS and FF | -9.3 ps before the clock tree and hold repair | `place-first`, `fde195d` |
-| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive (link capacity 92.1% at the workload's 512-block metaframe) | `signoff --only bench`, `26d8b5f` |
-| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst of twelve events | `signoff --only bench`, `26d8b5f` |
+| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive (link capacity 92.1% at the workload's 512-block metaframe) | `signoff --only bench`, `022a3cc` |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over XOFF events on every lane and page | `signoff --only bench`, `022a3cc` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `signoff --only mutants`, build of `7381cab` with the bench of the next commit |
 | Planned size | 50,000 placed instances | 112,481 placed at 48 channels; corrected to about 130,000 | `synth-channels`, `place-first` |
 | Utilization | 53% routed | 49.5% at placement | `place-first`, `fde195d` |
@@ -53,17 +53,17 @@ The test command that CI runs is:
 
     make ci
 
-It runs `signoff run signoff/ilkn_bridge.toml --only lock,design,bench`, the
-reference model's tests, the four-state reset check, the flow through global
+It runs `signoff run signoff/ilkn_bridge.toml --only lock,design,bench` and
+`--only mutants`, the reference model's tests, the four-state reset check, the flow through global
 placement with its constraint, supply, floorplan and scan checks, and
 `signoff run --early` on the placed database. `.ci/run` installs pytest and
-calls it.
+calls it. A run from a clean clone takes about 21 minutes on 8 cores.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place` | the flow, one database per stage in `build/flow`; a stage reruns when its inputs' content changes |
 | `make flow-image` | the layout picture of the placed design |
-| `make bench` | the testbench through `signoff` |
+| `make bench`, `make mutants` | the testbench and the mutant check through `signoff` |
 | `make xcheck` | the four-state reset check (`make xcheck-case` shows it failing on a design that is never reset) |
 | `make flow-check-cases` | shows the floorplan check failing on each wrong input in `tests/cases/check_floorplan` |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
