@@ -46,35 +46,7 @@ package ilkn_pkg;
   localparam int CW_CHANNEL_LSB = 24;
   localparam int CW_CRC_LSB    = 0;
 
-  // CRC24 over 64-bit words, polynomial 0x328B63, MSB first, bit by bit
-  function automatic logic [23:0] crc24_serial(input logic [23:0] crc, input logic [63:0] data);
-    logic [23:0] c;
-    c = crc;
-    for (int i = 63; i >= 0; i--) begin
-      logic feedback;
-      feedback = c[23] ^ data[i];
-      c = {c[22:0], 1'b0};
-      if (feedback)
-        c = c ^ 24'h328B63;
-    end
-    return c;
-  endfunction
-
-  // CRC32 over 64-bit words, polynomial 0x1EDC6F41, MSB first, bit by bit
-  function automatic logic [31:0] crc32_serial(input logic [31:0] crc, input logic [63:0] data);
-    logic [31:0] c;
-    c = crc;
-    for (int i = 63; i >= 0; i--) begin
-      logic feedback;
-      feedback = c[31] ^ data[i];
-      c = {c[30:0], 1'b0};
-      if (feedback)
-        c = c ^ 32'h1EDC6F41;
-    end
-    return c;
-  endfunction
-
-  // CRC24 of one word as a parity per bit, so synthesis builds balanced XOR trees
+  // CRC24 of one word (polynomial 0x328B63, MSB first) as a parity per bit, so synthesis builds balanced XOR trees
   function automatic logic [23:0] crc24_word(input logic [23:0] crc, input logic [63:0] data);
     logic [23:0] result;
     for (int j = 0; j < 24; j++)
@@ -82,7 +54,7 @@ package ilkn_pkg;
     return result;
   endfunction
 
-  // CRC32 of one word as a parity per bit
+  // CRC32 of one word (polynomial 0x1EDC6F41, MSB first) as a parity per bit
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
     logic [31:0] result;
     for (int j = 0; j < 32; j++)
