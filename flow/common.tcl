@@ -96,3 +96,43 @@ proc read_mode_constraints {mode} {
     unset_case_analysis [get_ports scan_en]
   }
 }
+
+# Read the functional constraints for repair after the tree. Port budgets count from the registers' mean
+# arrival once ::clock_tree_built is set. The transmit lanes are left to the delay cells of the clock tree
+# stage: with both corners loaded, the generated tx clocks take a latency that mixes the corners, so the
+# flow would repair against a wrong strobe. scan_en is freed so that shift paths get hold repair too.
+proc read_repair_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_false_path -to [get_ports tx_lane*]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Repair slew, capacitance and fanout with test_mode free. Under case analysis its nets count as constant,
+# and repair_design would leave the inverted test_mode net with its hundred loads unbuffered.
+proc repair_design_with_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Delay every receive lane bit by three buffers behind its input buffer. The rx trees put about 250 ps of
+# latency on the capture flops at SS, more than the lanes' 180 ps hold window covers, and hold repair stops
+# at these port paths. The same delay on all 16 bits of a lane leaves the lane's spread as it is.
+proc delay_receive_lanes {} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    for {set bit 0} {$bit < 16} {incr bit} {
+      set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
+      set input_buffer NULL
+      foreach term [[$port getNet] getITerms] {
+        set input_buffer [$term getInst]
+      }
+      set box [$input_buffer getBBox]
+      for {set step 0} {$step < 3} {incr step} {
+        insert_buffer -buffer_cell $::hold_buffer_cell -net [[output_net $input_buffer] getName] \
+          -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+          -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
+      }
+    }
+  }
+}

@@ -86,8 +86,8 @@ set pin_layer M4
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 10.8
-set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_width 0.576
+set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_spacing 4.0
 set macro_strap_width 0.12

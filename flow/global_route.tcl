@@ -3,8 +3,7 @@ source flow/common.tcl
 read_db $build_dir/6_2_repair.odb
 read_timing_views {slow fast}
 set_parasitics
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_repair_constraints
 
 # Route signals on M2 to M7 and clocks from M4 up; the M7 bands are held free by the floorplan's obstructions
 set min_clock_route_layer M4
@@ -15,17 +14,14 @@ set_global_routing_layer_adjustment M2 0.5
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/6_3_grt.congestion.rpt -verbose
 
-# Time on the global routes. The transmit lanes are left to their delay cells, since with both corners loaded
-# the generated tx clocks take a latency that mixes the corners.
-set_false_path -to [get_ports tx_lane*]
+# Time on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup again on the routed wire estimates, with scan_en free; hold waits for the extracted wires of the ECO
-unset_case_analysis [get_ports scan_en]
+# Repair setup again on the routed wire estimates; hold waits for the extracted wires of the ECO
 global_route -start_incremental
-repair_design
+repair_design_with_test_mode
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

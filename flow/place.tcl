@@ -12,8 +12,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Repair slew, capacitance and fanout, with scan_en free so that its tree is built too
-repair_design
+# Repair slew, capacitance and fanout, with scan_en and test_mode free so that their trees are built too
+repair_design_with_test_mode
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at the slow corner by sizing, buffering and moving cells to SLVT. The transmit lanes are left
