@@ -1,20 +1,28 @@
 # Timing ECO on the routed database
 source flow/common.tcl
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 read_db $build_dir/6_4_route.odb
 read_timing_views {slow fast}
 set_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use_cells
 
-# Time on the extracted wires
+# Time on the extracted wires. They reach the timing corners only through a SPEF: extract_parasitics alone
+# leaves the slow and fast corners without wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
-# Leave the transmit lanes to their delay cells, as in the earlier repairs, and free scan_en for shift hold
-set_false_path -to [get_ports tx_lane*]
-unset_case_analysis [get_ports scan_en]
+write_spef $build_dir/6_4_route.spef
+read_spef $build_dir/6_4_route.spef
+read_repair_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -23,31 +31,71 @@ set before {}
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] [[$inst getBBox] xMin],[[$inst getBBox] yMin],[[$inst getMaster] getName]
 }
-
-# Delay every receive lane bit by three buffers behind its input buffer. The rx trees put about 250 ps of
-# latency on the capture flops at SS, more than the lanes' 180 ps hold window covers, and the repairer
-# stops at these port paths. The same delay on all 16 bits of a lane leaves the lane's spread as it is.
 global_route -start_incremental
-for {set lane 0} {$lane < 8} {incr lane} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
-    set input_buffer NULL
-    foreach term [[$port getNet] getITerms] {
-      set input_buffer [$term getInst]
-    }
-    set box [$input_buffer getBBox]
-    for {set step 0} {$step < 3} {incr step} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[output_net $input_buffer] getName] \
-        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
-    }
-  }
+
+# Delay the receive lanes where the repair after the tree has not done so already
+if {[[block] findInst rx_lane0_bit0_delay_0] eq "NULL"} {
+  delay_receive_lanes
 }
 
-# Repair setup and hold on the extracted wires
+# Mend clock pins slower than 50 ps at SS. Sign-off holds clock pins to 60 ps at TT, and these slews come
+# mostly from the wire, so SS reads them only a few percent above TT. A tree buffer below the largest size
+# is upsized; the far pins of a largest one get a buffer of their own at their center. Clock gates and the
+# transmit delay cells are reported and left alone.
+set clock_pin_slew_limit 50.0
+set next_size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_pin_slew_limit} continue
+  dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps"
+}
+set upsized 0
+set split 0
+dict for {name pins} $slow_pins {
+  set driver [net_driver [[block] findNet $name]]
+  set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+  if {[dict exists $next_size $master]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    incr upsized
+  } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {$x + [microns [$box xMin]] / [llength $pins]}]
+      set y [expr {$y + [microns [$box yMin]] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_far_buffer_$split -net_name clock_far_$split
+    incr split
+  } else {
+    puts "ECO: $name is driven by $master, left as it is"
+  }
+}
+puts "ECO: $upsized clock buffers upsized, $split clock nets split"
+
+# Repair slew, setup and hold on the extracted wires
+repair_design_with_test_mode
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# Legalize only new and resized cells; the others are locked in place meanwhile
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+  set now [[$inst getBBox] xMin],[[$inst getBBox] yMin],[[$inst getMaster] getName]
+  if {[dict get $before [$inst getName]] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Destroy the wires of every net on a moved, resized or new cell

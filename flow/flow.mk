@@ -86,16 +86,16 @@ detail_route: global_route
 	  --outputs $(FLOW_BUILD)/6_4_route.odb \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
-# Timing ECO on the routed database; written and tried on the globally routed database, not yet ahead of final
+# Timing ECO on the routed database: clock pin slew, hold and setup on the extracted wires
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
 	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 
-final: detail_route
+final: eco
 	@$(STAGE) final $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/final.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON) \
 	  --outputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 
