@@ -86,16 +86,17 @@ detail_route: global_route
 	  --outputs $(FLOW_BUILD)/6_4_route.odb \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
-# Timing ECO on the routed database: clock pin slew, hold and setup on the extracted wires
+# Timing ECO on the routed database. It is left out of the chain: its detailed routing reroutes every net in
+# the first iteration and ran out of memory (44 GB) a tenth of the way through.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
 	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 
-final: eco
+final: detail_route
 	@$(STAGE) final $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/final.tcl $(FLOW_COMMON) \
 	  --outputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 
