@@ -55,10 +55,30 @@ puts "m7_band: one M7 band removed"
 # Break scan chain 3 after its first flop
 set block [load]
 set port [$block findBTerm {scan_in[3]}]
-foreach term [[$port getNet] getITerms] {
-  if {[[$term getMTerm] getName] eq "SI"} {
-    set first [$term getInst]
+set first NULL
+set net [$port getNet]
+
+# Follow the port's buffers to the first scan input
+for {set step 0} {$step < 20 && $first eq "NULL"} {incr step} {
+  set next NULL
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      set first [$term getInst]
+    } elseif {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set next [$output getNet]
+        }
+      }
+    }
   }
+  if {$first eq "NULL"} {
+    if {$next eq "NULL"} break
+    set net $next
+  }
+}
+if {$first eq "NULL"} {
+  error "scan_in\[3\] reaches no scan input through buffers"
 }
 foreach term [$first getITerms] {
   if {[[$term getMTerm] getName] eq "QN"} {
