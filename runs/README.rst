@@ -62,6 +62,17 @@ folder gives the report lines and what followed from it.
      - 0 (detailed router), drc check passes
      - 19,889
 
-The per-lane skew report that chip integration receives, for run
-``route-first``, is ``route-first-lane-skew.rst``.
+   * - ``route-second``
+     - ``063070e``, ``60ff213``
+     - GDS and whole sign-off run
+     - +10.1 (setup met)
+     - 0.0
+     - -41.0 (FF, 1,324 endpoints)
+     - 0
+     - 0 (detailed router), drc check passes
+     - 19,917
+
+The per-lane skew report that chip integration receives is
+``route-second-lane-skew.rst`` for run ``route-second`` and
+``route-first-lane-skew.rst`` for run ``route-first``.
 

@@ -10,37 +10,39 @@ calendar on every control word. The block is one flat level, `ilkn_bridge`,
 built in ASAP7 for an 889 ps core clock with 18 SRAM macros, in the modes
 `func` and `shift`.
 
-<img src="runs/route-first.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
+<img src="runs/route-second.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
 
-The design is **not signed off**. It has been taken to GDS once and the whole
-sign-off run has been made on it (run `route-first`): 22 checks pass, among
-them DRC, LVS, routing, gate-level simulation and equivalence, and setup is met
-in both modes at every corner. Hold, IR drop, two slew items and one RTL
-pairing item fail; each stands in `signoff/pending` with its cause. The RTL is
-frozen (see RTL freeze below).
+The design is **not signed off**. It has been taken to GDS twice, and the
+whole sign-off run has been made on each pass. On the second (run
+`route-second`) 24 checks pass, among them DRC, LVS, routing, gate-level
+simulation, equivalence, rtl, power and static IR drop, and setup is met in
+both modes at every corner. Hold in both modes, three clock pins' slew and
+one slew pin are open; each stands in `signoff/pending` with its cause. The
+ir check failed only on the pending row of the first pass, which is now
+removed. The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, +12.8 ps worst, extracted | `route-first`, `e7fb4b2` |
-| Hold | 8 ps uncertainty, SS and FF | -36.1 ps at FF, 1,228 endpoints in func, scan inputs between leaves | `route-first`, `e7fb4b2` |
-| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | data 10 to 33 ps ahead of the edge at SS, port checks met | `route-first`, `e7fb4b2` |
-| Receive lanes | 180 ps either side of the rx_clk edge | setup met; capture flop hold -21.5 ps at SS, among the hold misses | `route-first`, `e7fb4b2` |
-| Per-lane receive spread | 50 ps at SS and FF | 10.2 ps worst (SS) | `make lane-skew`, `route-first` |
-| Per-lane transmit spread | 50 ps at SS and FF | 16.6 ps worst (SS) | `make lane-skew`, `route-first` |
-| core_clk skew | 80 ps | 69.9 ps at SS, 55.4 ps at FF | `make clock-report`, `route-first` |
-| core_clk insertion | 350 ps | 384.4 ps at SS (missed), 265.6 ps at FF | `make clock-report`, `route-first` |
-| Utilization | 53% routed | 51.57% | `make area-report`, `route-first` |
-| SLVT share | at most 32% of cells | 3.12% | `make area-report`, `route-first` |
-| Static IR drop | 3% per rail | 5.70% VSS, 5.57% VDD (missed) | `route-first`, `e7fb4b2` |
-| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `route-first` bench, `e7fb4b2` |
-| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over every lane and page | `route-first` bench, `e7fb4b2` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, +10.1 ps worst, extracted | `route-second`, `60ff213` |
+| Hold | 8 ps uncertainty, SS and FF | -41.0 ps at FF, 1,324 endpoints in func, and -28.9 ps at SS, mostly scan inputs between gated and ungated leaves, and SRAM inputs (missed) | `route-second`, `60ff213` |
+| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | data from 33.7 ps before to 9.1 ps after the edge at SS, port checks met | `route-second`, `60ff213` |
+| Receive lanes | 180 ps either side of the rx_clk edge | setup and hold met at the capture flops | `route-second`, `60ff213` |
+| Per-lane receive spread | 50 ps at SS and FF | 13.6 ps worst (SS) | `make lane-skew`, `route-second` |
+| Per-lane transmit spread | 50 ps at SS and FF | 31.9 ps worst (SS) | `make lane-skew`, `route-second` |
+| core_clk skew | 80 ps | 75.3 ps at SS, 61.7 ps at FF | `make clock-report`, `route-second` |
+| core_clk insertion | 350 ps | 407.2 ps at SS (missed), 282.4 ps at FF | `make clock-report`, `route-second` |
+| Utilization | 53% routed | 51.61% | `make area-report`, `route-second` |
+| SLVT share | at most 32% of cells | 3.07% | `make area-report`, `route-second` |
+| Static IR drop | 3% per rail | 2.20% VDD, 1.74% VSS | `route-second`, `60ff213` |
+| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `route-second` bench, `60ff213` |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over every lane and page | `route-second` bench, `60ff213` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.7% of branches | `route-first`, `e7fb4b2` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `route-first`, `e7fb4b2` |
-| Planned size | 50,000 placed instances | 128,222 cells routed at 48 channels, plus 10,871 taps; corrected to about 130,000 | `route-first` |
-| Power | | 224.9 mW on the workload | `route-first` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass, 6 fail | `route-first`, `e7fb4b2` |
+| Planned size | 50,000 placed instances | 128,459 cells routed at 48 channels, plus 10,871 taps; corrected to about 130,000 | `route-second` |
+| Power | | 225.8 mW on the workload | `route-second` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; hold, three clock pins' slew and one slew pin open, ir failed on a stale pending row | `route-second`, `60ff213` |
 
 `CHANNELS` is 48. The first synthesis gave 127,133 cells at 64 channels and
 116,638 at 48, so no allowed setting comes near the planned 50,000 instances;
@@ -70,7 +72,7 @@ placement with its constraint, supply, floorplan and scan checks, and
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`, `cts_repair`, `global_route`, `detail_route`, `final` | the flow, one database per stage in `build/flow`; a stage reruns when its inputs' content changes |
-| `make eco` | the timing ECO on the routed database (written, not yet ahead of `final`) |
+| `make eco` | the timing ECO on the routed database (outside the chain: its detailed routing reroutes every net and ran out of memory) |
 | `make gds`, `make views` | the GDS, and the hand-off netlists, abstract, SPEF, Liberty at SS and FF, and SDC |
 | `make flow-image`, `make final-image` | the layout pictures of the placed and the routed design |
 | `make bench`, `make mutants` | the testbench and the mutant check through `signoff` |
@@ -83,11 +85,12 @@ placement with its constraint, supply, floorplan and scan checks, and
 Make `build/` a link to a folder under `/var/cache` on a work machine, so that
 long runs survive a new checkout.
 
-`make signoff` from a clean checkout has not been timed in one piece. The
-stage times of run `route-first` add up to about 2 hours 40 minutes to GDS on
-8 threads, 2 hours 7 minutes of it detailed routing (39 GB), the project's
-own checks and their cases to about 20 minutes, and the whole `signoff run`
-to about one hour, so you should allow about 4 hours.
+`make signoff` from a clean checkout has not been timed in one piece. Run
+`route-second` built every stage from an empty build folder, and its stage
+times add up to about 3 hours 5 minutes to GDS on 8 threads, 2 hours 21
+minutes of it detailed routing (39 GB). The project's own checks and their
+cases take about 20 minutes, and the whole `signoff run` about one hour, so
+you should allow about 4 hours 30 minutes.
 
 ## Checks of the project's own
 
@@ -121,12 +124,21 @@ a core of 250.56 by 325.89 um (81,655 um2) and a die of 254.88 by 330.21 um
 
 ## Known weaknesses
 
-* The eco stage is written but not yet ahead of the final stage, so the
-  routed design keeps the hold misses that the repair after the tree left.
+* The eco stage is not in the chain. Its repair works on the extracted
+  wires, but its detailed routing reroutes every net in the first iteration
+  and was killed for memory at 44 GB (run `route-second`), so the routed
+  design keeps the hold misses that the repair after the tree left.
+* Hold repair after the tree stops after one pass. In run `route-second` it
+  stopped at a scan input between a flop behind a clock gate and one on the
+  ungated tree, 69 ps apart at FF.
 * The core_clk insertion delay misses its target at SS, and the receive trees
   are balanced trees, not the single level to the capture column that the
-  plan gives; the three buffers per receive lane bit of the eco stage make up
-  for their latency.
+  plan gives; three buffers on each receive lane bit, added before hold
+  repair, make up for their latency.
+* The rtl check proves the running disparity of the transmit lanes only by
+  its random runs, since synthesis merges bit 0 of two registers behind it.
+  In run `route-second`, bit 3 of six lanes never changed in
+  those runs, so that bit is neither proved nor exercised there.
 * The transmit link RAM and its refill logic are unreachable under the credit
   rules, and `tx_queue` and `rx_queue` carry two copies of one queue scheme.
 * Bring-up on an idle link can hold a false word lock until the
