@@ -59,7 +59,7 @@ set first NULL
 set net [$port getNet]
 
 # Follow the port's buffers to the first scan input
-for {set step 0} {$step < 20 && $first eq "NULL"} {incr step} {
+for {set step 0} {$step < 20 && $first eq "NULL" && $net ne "NULL"} {incr step} {
   set next NULL
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] eq "SI"} {
@@ -72,10 +72,7 @@ for {set step 0} {$step < 20 && $first eq "NULL"} {incr step} {
       }
     }
   }
-  if {$first eq "NULL"} {
-    if {$next eq "NULL"} break
-    set net $next
-  }
+  set net $next
 }
 if {$first eq "NULL"} {
   error "scan_in\[3\] reaches no scan input through buffers"
