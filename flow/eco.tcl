@@ -1,15 +1,6 @@
 # Timing ECO on the routed database
 source flow/common.tcl
-
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
-}
-
+source flow/clock_pins.tcl
 read_db $build_dir/6_4_route.odb
 read_timing_views {slow fast}
 set_parasitics
@@ -38,44 +29,8 @@ if {[[block] findInst rx_lane0_bit0_delay_0] eq "NULL"} {
   delay_receive_lanes
 }
 
-# Mend clock pins slower than 50 ps at SS. Sign-off holds clock pins to 60 ps at TT, and these slews come
-# mostly from the wire, so SS reads them only a few percent above TT. A tree buffer below the largest size
-# is upsized; the far pins of a largest one get a buffer of their own at their center. Clock gates and the
-# transmit delay cells are reported and left alone.
-set clock_pin_slew_limit 50.0
-set next_size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set slow_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $clock_pin_slew_limit} continue
-  dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-  puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps"
-}
-set upsized 0
-set split 0
-dict for {name pins} $slow_pins {
-  set driver [net_driver [[block] findNet $name]]
-  set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
-  if {[dict exists $next_size $master]} {
-    $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
-    incr upsized
-  } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      set x [expr {$x + [microns [$box xMin]] / [llength $pins]}]
-      set y [expr {$y + [microns [$box yMin]] / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
-      -location [list $x $y] -buffer_name clock_far_buffer_$split -net_name clock_far_$split
-    incr split
-  } else {
-    puts "ECO: $name is driven by $master, left as it is"
-  }
-}
-puts "ECO: $upsized clock buffers upsized, $split clock nets split"
+# Mend clock pins slower than 50 ps at SS
+mend_clock_pins 50.0 clock_far
 
 # Repair slew, setup and hold on the extracted wires
 repair_design_with_test_mode

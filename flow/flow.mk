@@ -75,7 +75,7 @@ cts_repair: cts
 
 global_route: cts_repair
 	@$(STAGE) global_route $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_2_repair.odb flow/global_route.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/6_2_repair.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_3_grt.odb \
 	  -- $(OPENROAD) flow/global_route.tcl
 	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_3_grt REPORTED_WIRES=global
@@ -90,7 +90,7 @@ detail_route: global_route
 # the first iteration and ran out of memory (44 GB) a tenth of the way through.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 

@@ -1,0 +1,61 @@
+# Clock pin slew mending
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# Mend clock pins slower than the limit at SS. Sign-off holds clock pins to 60 ps at TT, and these slews come
+# mostly from the wire, so SS reads them only a few percent above TT. A tree buffer below the largest size
+# is upsized; the far pins of a largest one get a buffer of their own at their center. Clock gates and the
+# transmit delay cells are reported and left alone. The new buffers and nets are named with the prefix.
+# Estimate the wires again after the call.
+proc mend_clock_pins {limit prefix} {
+  set next_size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                 BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+  # Collect the slow pins by net
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    puts "clock pins: [get_full_name $pin] at [format %.1f $slew] ps"
+  }
+
+  # Split the nets of the largest buffers first, then upsize the others. A swap through odb leaves the
+  # estimated wires stale, and insert_buffer stops on stale wires (EST-0104), so the swaps come last and
+  # the caller estimates again.
+  set upsized 0
+  set split 0
+  set swaps {}
+  dict for {name pins} $slow_pins {
+    set driver [net_driver [[block] findNet $name]]
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {[dict exists $next_size $master]} {
+      lappend swaps $driver [dict get $next_size $master]
+    } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {$x + [microns [$box xMin]] / [llength $pins]}]
+        set y [expr {$y + [microns [$box yMin]] / [llength $pins]}]
+      }
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
+        -location [list $x $y] -buffer_name ${prefix}_buffer_$split -net_name ${prefix}_$split
+      incr split
+    } else {
+      puts "clock pins: $name is driven by $master, left as it is"
+    }
+  }
+  foreach {driver master} $swaps {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr upsized
+  }
+  puts "clock pins: [dict size $slow_pins] nets above [format %.1f $limit] ps, $upsized drivers upsized, $split nets split"
+}
