@@ -61,7 +61,6 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (detailed router), drc check passes
      - 19,889
-
    * - ``route-second``
      - ``063070e``, ``60ff213``
      - GDS and whole sign-off run
@@ -71,8 +70,18 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (detailed router), drc check passes
      - 19,917
+   * - ``route-third``
+     - ``cc45b57``
+     - GDS and whole sign-off run
+     - +5.9 (setup met)
+     - 0.0
+     - -15.7 (FF, 62 endpoints)
+     - 0
+     - 0 (detailed router), drc check passes
+     - 20,718
 
 The per-lane skew report that chip integration receives is
+``route-third-lane-skew.rst`` for run ``route-third``,
 ``route-second-lane-skew.rst`` for run ``route-second`` and
 ``route-first-lane-skew.rst`` for run ``route-first``.
 

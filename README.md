@@ -10,39 +10,40 @@ calendar on every control word. The block is one flat level, `ilkn_bridge`,
 built in ASAP7 for an 889 ps core clock with 18 SRAM macros, in the modes
 `func` and `shift`.
 
-<img src="runs/route-second.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
+<img src="runs/route-third.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
 
-The design is **not signed off**. It has been taken to GDS twice, and the
-whole sign-off run has been made on each pass. On the second (run
-`route-second`) 24 checks pass, among them DRC, LVS, routing, gate-level
-simulation, equivalence, rtl, power and static IR drop, and setup is met in
-both modes at every corner. Hold in both modes, three clock pins' slew and
-one slew pin are open; each stands in `signoff/pending` with its cause. The
-ir check failed only on the pending row of the first pass, which is now
-removed. The RTL is frozen (see RTL freeze below).
+The design is **not signed off**. It has been taken to GDS three times, and
+the whole sign-off run has been made on each pass. On the third (run
+`route-third`) every check but slack passes on its own items, among them
+DRC, LVS, routing, gate-level simulation, equivalence, rtl, power, static IR
+drop, clock pin slew and electrical slew, and setup is met in both modes at
+every corner. Hold is open at FF (62 endpoints, -15.7 ps) and TT (3
+endpoints, -1.3 ps), and stands in `signoff/pending` with its cause. The
+electrical and clocks checks failed only on pending rows of the second pass,
+which are now removed. The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, +10.1 ps worst, extracted | `route-second`, `60ff213` |
-| Hold | 8 ps uncertainty, SS and FF | -41.0 ps at FF, 1,324 endpoints in func, and -28.9 ps at SS, mostly scan inputs between gated and ungated leaves, and SRAM inputs (missed) | `route-second`, `60ff213` |
-| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | data from 33.7 ps before to 9.1 ps after the edge at SS, port checks met | `route-second`, `60ff213` |
-| Receive lanes | 180 ps either side of the rx_clk edge | setup and hold met at the capture flops | `route-second`, `60ff213` |
-| Per-lane receive spread | 50 ps at SS and FF | 13.6 ps worst (SS) | `make lane-skew`, `route-second` |
-| Per-lane transmit spread | 50 ps at SS and FF | 31.9 ps worst (SS) | `make lane-skew`, `route-second` |
-| core_clk skew | 80 ps | 75.3 ps at SS, 61.7 ps at FF | `make clock-report`, `route-second` |
-| core_clk insertion | 350 ps | 407.2 ps at SS (missed), 282.4 ps at FF | `make clock-report`, `route-second` |
-| Utilization | 53% routed | 51.61% | `make area-report`, `route-second` |
-| SLVT share | at most 32% of cells | 3.07% | `make area-report`, `route-second` |
-| Static IR drop | 3% per rail | 2.20% VDD, 1.74% VSS | `route-second`, `60ff213` |
-| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `route-second` bench, `60ff213` |
-| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over every lane and page | `route-second` bench, `60ff213` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, +5.9 ps worst, extracted | `route-third`, `cc45b57` |
+| Hold | 8 ps uncertainty, SS and FF | met at SS (+2.1 ps); -15.7 ps at FF on 62 endpoints in func, transmit bank data inputs and ingress scan inputs, and -1.3 ps at TT on 3 (missed) | `route-third`, `cc45b57` |
+| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | data from 35.4 ps before to 13.3 ps after the edge at SS, port checks met | `route-third`, `cc45b57` |
+| Receive lanes | 180 ps either side of the rx_clk edge | setup and hold met at the capture flops | `route-third`, `cc45b57` |
+| Per-lane receive spread | 50 ps at SS and FF | 22.8 ps worst (SS) | `make lane-skew`, `route-third` |
+| Per-lane transmit spread | 50 ps at SS and FF | 36.0 ps worst (SS) | `make lane-skew`, `route-third` |
+| core_clk skew | 80 ps | 85.2 ps at SS (missed), 64.6 ps at FF | `make clock-report`, `route-third` |
+| core_clk insertion | 350 ps | 415.2 ps at SS (missed), 284.0 ps at FF | `make clock-report`, `route-third` |
+| Utilization | 53% routed | 52.56% | `make area-report`, `route-third` |
+| SLVT share | at most 32% of cells | 2.84% | `make area-report`, `route-third` |
+| Static IR drop | 3% per rail | 2.24% VDD, 1.75% VSS | `route-third`, `cc45b57` |
+| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `route-third` bench, `cc45b57` |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over every lane and page | `route-third` bench, `cc45b57` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.7% of branches | `route-first`, `e7fb4b2` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `route-first`, `e7fb4b2` |
-| Planned size | 50,000 placed instances | 128,459 cells routed at 48 channels, plus 10,871 taps; corrected to about 130,000 | `route-second` |
-| Power | | 225.8 mW on the workload | `route-second` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; hold, three clock pins' slew and one slew pin open, ir failed on a stale pending row | `route-second`, `60ff213` |
+| Planned size | 50,000 placed instances | 138,979 cells routed at 48 channels, plus 10,871 taps; corrected to about 130,000 before hold buffering | `route-third` |
+| Power | | 226.8 mW on the workload | `route-third` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; hold open, clocks and electrical failed only on stale pending rows | `route-third`, `cc45b57` |
 
 `CHANNELS` is 48. The first synthesis gave 127,133 cells at 64 channels and
 116,638 at 48, so no allowed setting comes near the planned 50,000 instances;
@@ -85,12 +86,13 @@ placement with its constraint, supply, floorplan and scan checks, and
 Make `build/` a link to a folder under `/var/cache` on a work machine, so that
 long runs survive a new checkout.
 
-`make signoff` from a clean checkout has not been timed in one piece. Run
-`route-second` built every stage from an empty build folder, and its stage
-times add up to about 3 hours 5 minutes to GDS on 8 threads, 2 hours 21
-minutes of it detailed routing (39 GB). The project's own checks and their
-cases take about 20 minutes, and the whole `signoff run` about one hour, so
-you should allow about 4 hours 30 minutes.
+`make signoff` from a clean checkout has not been timed in one piece. The
+stage times of run `route-third` add up to about 3 hours 20 minutes to GDS
+and the views on 8 threads, 2 hours 39 minutes of it detailed routing
+(about 41 GB). The project's own checks and their cases take about 17
+minutes, and the whole `signoff run` about one hour, so you should allow
+about 4 hours 40 minutes. Run nothing else large beside detailed routing on
+a 48 GB machine.
 
 ## Checks of the project's own
 
@@ -114,23 +116,42 @@ level has no flat-timing script to write.
 ## RTL freeze
 
 The RTL is frozen at commit `af5675f`, the last commit that changed a file
-under `rtl/`. The routed pass and the bench runs of this freeze called for no
+under `rtl/`. The routed passes and the bench runs since then called for no
 RTL change: the bench, the coverage runs and the mutants found no fault, and
-every sign-off miss of run `route-first` lies in the layout, the constraints
-or the pairing of two merged registers. From the routed design the outline
-for 53% utilization on a rectangle of 1.3 to 1, long edges east and west, is
-a core of 250.56 by 325.89 um (81,655 um2) and a die of 254.88 by 330.21 um
-(84,164 um2); `runs/route-first.rst` gives the areas it rests on.
+every sign-off miss of runs `route-first` to `route-third` lies in the
+layout, the constraints or the pairing of two merged registers.
+
+The outline for 53% utilization on a rectangle of 1.3 to 1, long edges east
+and west, follows from the areas of the routed design of run `route-third`.
+
+| Item | Count | Area (um2) |
+|---|---|---|
+| Standard cells, buffers included | 138,979 | 20,718.0 |
+| of which buffers | 31,299 | 3,241.4 |
+| Taps | 10,871 | 317.0 |
+| Macros | 18 | 23,033.5 |
+| Counted for utilization | | 44,068.5 |
+
+At 53% this needs a core of 83,148 um2. Rounded up to whole sites (0.054 um)
+and rows (0.27 um), that is a core of 252.94 by 328.86 um (83,180 um2,
+52.98%), and with the floorplan's margin of 2.16 um a die of 257.26 by
+333.18 um (85,713 um2). The present core is 253.91 by 330.21 um.
 
 ## Known weaknesses
 
+* Hold is repaired on placement estimates before global routing, with a
+  margin of 15 ps. On 62 paths at FF, transmit bank data inputs and ingress
+  scan inputs, those estimates read at least 15 ps, and up to about 31 ps,
+  better than the extracted wires, and these paths miss hold after routing
+  (run `route-third`).
 * The eco stage is not in the chain. Its repair works on the extracted
   wires, but its detailed routing reroutes every net in the first iteration
-  and was killed for memory at 44 GB (run `route-second`), so the routed
-  design keeps the hold misses that the repair after the tree left.
-* Hold repair after the tree stops after one pass. In run `route-second` it
-  stopped at a scan input between a flop behind a clock gate and one on the
-  ungated tree, 69 ps apart at FF.
+  and was killed for memory at 44 GB (run `route-second`).
+* Hold repair after the tree stops after one pass, at -35.6 ps; global
+  routing calls it again.
+* Clock pins that read over 50 ps at SS on the global routes get a buffer
+  below their leaf. That adds a level to the tree at those pins, and the
+  core_clk skew at SS then misses its target (85.2 ps, run `route-third`).
 * The core_clk insertion delay misses its target at SS, and the receive trees
   are balanced trees, not the single level to the capture column that the
   plan gives; three buffers on each receive lane bit, added before hold
