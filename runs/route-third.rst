@@ -37,7 +37,7 @@ Changes and their causes
   slew and capacitance, since the one pin that failed sign-off had read under
   the limit there. It buffered 210 nets.
 
-Two first tries did not serve. Hold repair on the global-route estimates,
+A first try did not serve. Hold repair on the global-route estimates,
 after routing, was still in its first pass after 40 minutes on one thread,
 since every buffer reroutes its nets; that run was stopped. Two tool faults
 were met on the way. A swap of a cell's master through odb leaves the
@@ -132,9 +132,9 @@ Each failure has a cause that the reports name:
   the pending row of run ``route-second``, which is removed.
 
 Setup is met in both modes at every corner, +5.9 ps worst at
-``tx_lane0_data[14]`` at SS. Static IR drop is 2.24% on VDD and 1.75% on VSS against 3%, and the ir
-check passes now that its stale pending row is gone. Power is 226.8 mW on
-the workload. The run recorded its figures in
+``tx_lane0_data[14]`` at SS. Static IR drop is 2.24% on VDD and 1.75% on
+VSS against 3%, and the ir check passes now that its stale pending row is
+gone. Power is 226.8 mW on the workload. The run recorded its figures in
 ``runs/signoff.csv``.
 
 Own checks
@@ -185,7 +185,7 @@ should (``report-cases``, ``scan-shift-case``, ``xcheck-case``,
      - 128,459, 19,917.3 um2
      - 138,979, 20,718.0 um2
    * - Buffers among them
-     - 
+     - not counted
      - 31,299, 3,241.4 um2
    * - Utilization
      - 51.61%
