@@ -100,8 +100,9 @@ scan-shift: final
 scan-shift-case: final
 	bash tests/cases/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.order build/scan-shift-case
 
-# Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command
-OWN_CHECKS = physical-reports scan-shift xcheck
+# Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
+# The measurements are listed one by one, since a failing one would stop make before the rest of physical-reports.
+OWN_CHECKS = lane-skew clock-report area-report scan-shift xcheck
 OWN_CASES = report-cases scan-shift-case xcheck-case flow-check-cases
 signoff: final gds views
 	@status=0; \
