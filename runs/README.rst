@@ -79,9 +79,19 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (detailed router), drc check passes
      - 20,718
+   * - ``clean-rebuild``
+     - ``be5ba20``
+     - ``make signoff`` from a clean checkout
+     - +5.9 (setup met)
+     - 0.0
+     - -15.7 (FF, 62 endpoints)
+     - 0
+     - 0 (detailed router), drc check passes
+     - 20,718 (bit for bit as ``route-third``)
 
 The per-lane skew report that chip integration receives is
-``route-third-lane-skew.rst`` for run ``route-third``,
+``route-third-lane-skew.rst`` for runs ``route-third`` and ``clean-rebuild``
+(both runs give the same report),
 ``route-second-lane-skew.rst`` for run ``route-second`` and
 ``route-first-lane-skew.rst`` for run ``route-first``.
 

@@ -18,9 +18,10 @@ the whole sign-off run has been made on each pass. On the third (run
 DRC, LVS, routing, gate-level simulation, equivalence, rtl, power, static IR
 drop, clock pin slew and electrical slew, and setup is met in both modes at
 every corner. Hold is open at FF (62 endpoints, -15.7 ps) and TT (3
-endpoints, -1.3 ps), and stands in `signoff/pending` with its cause. The
-electrical and clocks checks failed only on pending rows of the second pass,
-which are now removed. The RTL is frozen (see RTL freeze below).
+endpoints, -1.3 ps), and stands in `signoff/pending` with its cause.
+`make signoff` from a clean checkout (run `clean-rebuild`) rebuilt that
+design bit for bit, and its sign-off run had slack as the only open check.
+The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ which are now removed. The RTL is frozen (see RTL freeze below).
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `route-first`, `e7fb4b2` |
 | Planned size | 50,000 placed instances | 138,979 cells routed at 48 channels, plus 10,871 taps; corrected to about 130,000 before hold buffering | `route-third` |
 | Power | | 226.8 mW on the workload | `route-third` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; hold open, clocks and electrical failed only on stale pending rows | `route-third`, `cc45b57` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, none fails; slack open on hold | `clean-rebuild`, `be5ba20` |
 
 `CHANNELS` is 48. The first synthesis gave 127,133 cells at 64 channels and
 116,638 at 48, so no allowed setting comes near the planned 50,000 instances;
@@ -86,13 +87,13 @@ placement with its constraint, supply, floorplan and scan checks, and
 Make `build/` a link to a folder under `/var/cache` on a work machine, so that
 long runs survive a new checkout.
 
-`make signoff` from a clean checkout has not been timed in one piece. The
-stage times of run `route-third` add up to about 3 hours 20 minutes to GDS
-and the views on 8 threads, 2 hours 39 minutes of it detailed routing
-(about 41 GB). The project's own checks and their cases take about 17
-minutes, and the whole `signoff run` about one hour, so you should allow
-about 4 hours 40 minutes. Run nothing else large beside detailed routing on
-a 48 GB machine.
+`make signoff` from a clean checkout of commit `be5ba20` took 5 hours 9
+minutes on 8 threads (run `clean-rebuild`). GDS and the views were done after
+3 hours 38 minutes, 2 hours 50 minutes of it detailed routing, the project's
+own checks and their cases took about 18 minutes, and the whole `signoff
+run` 73 minutes. Other work ran beside it for part of that time, so a
+machine left to it alone should take somewhat less. Detailed routing peaks
+at about 43 GB, so run nothing else large beside it on a 48 GB machine.
 
 ## Checks of the project's own
 
