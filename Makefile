@@ -45,7 +45,8 @@ MEASURE = env MEASURE_DB=$(FINAL_DB) MEASURE_SPEF=$(FINAL_SPEF) MEASURE_OUT=$(FL
 
 .PHONY: lane-skew clock-report area-report physical-reports report-cases lane-skew-cases clock-report-cases area-report-cases
 
-physical-reports: lane-skew clock-report area-report
+PHYSICAL_REPORTS = lane-skew clock-report area-report
+physical-reports: $(PHYSICAL_REPORTS)
 
 # Per-lane skew at SS and FF, one corner a session, then the report for chip integration
 lane-skew: final
@@ -101,8 +102,8 @@ scan-shift-case: final
 	bash tests/cases/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.order build/scan-shift-case
 
 # Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
-# The measurements are listed one by one, since a failing one would stop make before the rest of physical-reports.
-OWN_CHECKS = lane-skew clock-report area-report scan-shift xcheck
+# The measurements are run one by one, since a failing one would stop make before the rest of physical-reports.
+OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift xcheck
 OWN_CASES = report-cases scan-shift-case xcheck-case flow-check-cases
 signoff: final gds views
 	@status=0; \
