@@ -752,8 +752,55 @@ um. The link RAMs sit in the logic band between the rows next to their queue
 managers. Fabric ports and ``core_clk`` are on the west edge, the PHY lanes on
 the east edge in lane order with lane 0 northmost. Signals route on M1 to M7,
 and a third of the M7 tracks, as bands 10 um wide every 30 um, is left to the
-chiplet. The core is sized from the synthesized area for 53% utilization on a
-rectangle of about 1.3 to 1, long edges east and west.
+chiplet.
+
+The outline is frozen, so that a later netlist change cannot move it. It was
+derived from the routed design of run route-third, which run clean-rebuild
+reproduced. The table gives the areas that count toward utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells, buffers included
+     - 138,979
+     - 20,718.0
+   * - Taps
+     - 10,871
+     - 317.0
+   * - Macros
+     - 18
+     - 23,033.5
+   * - Total
+     -
+     - 44,068.5
+
+At the routed target of 53% this needs a core of 83,148 um2. A rectangle of
+1.3 to 1 with the long edges east and west, rounded up to whole sites of 0.054
+um and rows of 0.27 um, gives the outline below, with a margin of 2.16 um
+between core and die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 252.936
+     - 328.86
+     - 83,180
+   * - Die
+     - 257.256
+     - 333.18
+     - 85,713
+
+The floorplan sets these values, and the floorplan check holds them, the 1.3
+to 1 ratio and the die area of at most 85,720 um2. Bank rows, channels, link
+RAM positions, pin spans and the M7 bands follow from the core.
 
 Test
 ----

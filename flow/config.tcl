@@ -61,14 +61,14 @@ set signal_layers {M1 M7}
 set min_route_layer M2
 set max_route_layer M7
 
-# Floorplan sizing (see the specification, section Floorplan)
-set target_utilization 0.53
-set aspect_ratio 1.3
+# Frozen outline: a 1.3 to 1 core, long edges east and west, in whole sites and rows (see the specification,
+# section Floorplan). The utilization target is the routed one that the outline was sized for.
+set core_width 252.936
+set core_height 328.86
 set core_margin 2.16
+set target_utilization 0.53
 set tap_distance 25
-set hold_buffers_per_macro_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_L
-set growth_after_scan 0.15
 set min_channel_width 14.0
 set macro_halo 1.08
 

@@ -10,85 +10,16 @@ link_design $design
 remove_buffers
 
 set db [ord::get_db]
-set site_width 0.054
-set row_height 0.27
-
-proc master_area {master} {
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-# Measure the synthesized cells, the scan growth and the macros
-set cell_area 0.0
-set scan_growth 0.0
-set macro_area 0.0
-set macro_inputs 0
-set flop_count 0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    foreach term [$inst getITerms] {
-      if {[[$term getMTerm] getSigType] ni {POWER GROUND} && [$term isInputSignal]} {
-        incr macro_inputs
-      }
-    }
-    continue
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-  regexp {^([^_]+)_(.*)$} [$master getName] -> function suffix
-  if {[dict exists $scan_twins $function]} {
-    set twin [$db findMaster [dict get $scan_twins $function]_$suffix]
-    set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
-    incr flop_count
-  }
-}
-set hold_area [expr {$macro_inputs * $hold_buffers_per_macro_input * [master_area [$db findMaster $hold_buffer_cell]]}]
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
-
-# Size the core for the routed utilization, with taps found by iteration
-set tap_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $growth_after_scan) + $hold_area + $tap_area}]
-  set core_area [expr {($final_cells + $macro_area) / $target_utilization}]
-  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_height [expr {$core_width * $aspect_ratio}]
-  set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
-  set tap_area [expr {$core_height / $row_height * $taps_per_row * [master_area $tap_master]}]
-}
-
-# Widen the core where the bank rows need it
 set bank_master [$db findMaster fakeram_256x128]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set row_width [expr {8 * $bank_width + 4 * $min_channel_width}]
-if {$core_width < $row_width} {
-  puts "Core widened from [format %.2f $core_width] um to the bank row's [format %.2f $row_width] um"
-  set core_width $row_width
-  set core_height [expr {$core_width * $aspect_ratio}]
-}
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Lay out the frozen outline; the specification, section Floorplan, derives it from the routed cells of run
+# route-third. A netlist change no longer moves it.
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-
-set report [open $build_dir/floorplan_sizing.rpt w]
-foreach {label value} [list \
-    "synthesized cells (um2)" $cell_area \
-    "flops to be scanned" $flop_count \
-    "scan growth (um2)" $scan_growth \
-    "growth after scan" $growth_after_scan \
-    "macro inputs" $macro_inputs \
-    "hold buffers (um2)" $hold_area \
-    "taps, estimated (um2)" $tap_area \
-    "final cells (um2)" $final_cells \
-    "macros (um2)" $macro_area \
-    "target utilization" $target_utilization \
-    "core width (um)" $core_width \
-    "core height (um)" $core_height] {
-  puts $report [format "%-26s %12.3f" $label $value]
-  puts [format "%-26s %12.3f" $label $value]
-}
-close $report
+puts [format "Core %.3f by %.3f um, die %.3f by %.3f um (%.1f um2)" $core_width $core_height \
+  $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_width $die_height] \

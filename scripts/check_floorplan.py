@@ -12,6 +12,11 @@ from openroad import Design, Tech
 
 failures = []
 
+# Frozen outline of the specification, section Floorplan: core width, core height and margin in um
+FROZEN_OUTLINE = (252.936, 328.86, 2.16)
+MAX_DIE_AREA = 85720.0
+ASPECT = 1.3
+
 
 def check(name, ok, detail):
     print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
@@ -23,7 +28,7 @@ def read_settings(config):
     tech = Tech()
     design = Design(tech)
     design.evalTclString(f"source {config}")
-    names = ["target_utilization", "aspect_ratio", "max_route_layer", "min_route_layer", "signal_layers",
+    names = ["target_utilization", "core_width", "core_height", "core_margin", "max_route_layer", "min_route_layer", "signal_layers",
              "m7_band_width", "m7_band_pitch", "m7_band_offset", "min_channel_width", "macro_halo", "pin_layer",
              "scan_chain_count", "core_chains", "rx_a_chain", "rx_b_chain",
              "tx_bank_pattern", "rx_bank_pattern", "tx_link_pattern", "rx_link_pattern"]
@@ -64,8 +69,13 @@ def check_settings(settings):
     print("Settings", flush=True)
     check("settings/utilization", abs(float(settings["target_utilization"]) - 0.53) < 1e-6,
           f"target {settings['target_utilization']}, the specification's 0.53")
-    check("settings/aspect", abs(float(settings["aspect_ratio"]) - 1.3) < 1e-6,
-          f"height to width {settings['aspect_ratio']}, the specification's 1.3")
+    width, height, margin = (float(settings[name]) for name in ("core_width", "core_height", "core_margin"))
+    die_area = (width + 2 * margin) * (height + 2 * margin)
+    check("settings/outline", (width, height, margin) == FROZEN_OUTLINE,
+          f"core {width} x {height} um with a {margin} um margin, the specification's frozen "
+          f"{FROZEN_OUTLINE[0]} x {FROZEN_OUTLINE[1]} um with {FROZEN_OUTLINE[2]} um")
+    check("settings/die_area", die_area <= MAX_DIE_AREA,
+          f"die {width + 2 * margin:.3f} x {height + 2 * margin:.3f} um, {die_area:.1f} um2 against at most {MAX_DIE_AREA}")
     check("settings/routing_layers", settings["max_route_layer"] == "M7" and settings["signal_layers"] == "M1 M7",
           f"signals on {settings['signal_layers']}, routed up to {settings['max_route_layer']}")
     band, pitch = float(settings["m7_band_width"]), float(settings["m7_band_pitch"])
@@ -84,8 +94,18 @@ def check_outline(layout, settings):
     print("Outline and utilization", flush=True)
     width = layout.um(layout.core.dx())
     height = layout.um(layout.core.dy())
-    check("outline/aspect", abs(height / width - float(settings["aspect_ratio"])) < 0.05 and height > width,
-          f"core {width:.2f} x {height:.2f} um, height to width {height / width:.3f}")
+    margins = [layout.um(value) for value in (layout.core.xMin() - layout.die.xMin(), layout.core.yMin() - layout.die.yMin(),
+                                              layout.die.xMax() - layout.core.xMax(), layout.die.yMax() - layout.core.yMax())]
+    expected = [float(settings[name]) for name in ("core_width", "core_height")]
+    as_set = (abs(width - expected[0]) < 1e-3 and abs(height - expected[1]) < 1e-3
+              and all(abs(margin - float(settings["core_margin"])) < 1e-3 for margin in margins))
+    check("outline/frozen", as_set,
+          f"core {width:.3f} x {height:.3f} um, margins {', '.join(f'{margin:.3f}' for margin in margins)} um, "
+          f"set to {expected[0]} x {expected[1]} um with {settings['core_margin']} um")
+    die_area = layout.um(layout.die.dx()) * layout.um(layout.die.dy())
+    check("outline/die_area", die_area <= MAX_DIE_AREA, f"die {die_area:.1f} um2 against at most {MAX_DIE_AREA}")
+    check("outline/aspect", abs(height / width - ASPECT) < 0.005 and height > width,
+          f"height to width {height / width:.4f}, long edges east and west, against {ASPECT}")
 
     cell_area = 0
     for inst in layout.block.getInsts():

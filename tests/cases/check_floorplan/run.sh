@@ -46,6 +46,7 @@ expect pin_side "$out/pin_side.odb" flow/config.tcl "pins/sides"
 expect m7_band "$out/m7_band.odb" flow/config.tcl "keepout/m7_bands"
 expect scan_chain "$out/scan_chain.odb" flow/config.tcl "scan/chain3"
 expect wide_routing "$good" $cases/wide_routing.tcl "settings/routing_layers"
+expect square_core "$good" $cases/square_core.tcl "outline/frozen"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
