@@ -703,9 +703,73 @@ estimated on M5 during the flow.
 ``core_clk`` is built as a balanced tree over its registers, with the clock
 gates on a tree of their own whose latency the tree builder matches to the
 register tree with delay buffers at the root. The macros are held off the
-tree while it is built. Each macro then gets a buffer of its own, fed from the
-net that feeds the nearest leaf buffer, so its clock arrives with the
-registers around it rather than on a separate macro tree.
+tree while it is built. Each macro then gets a ``BUFx12f`` of its own, fed
+from two tree levels above the nearest leaf buffer, so its clock arrives with
+the registers around it rather than on a separate macro tree. Fed from the
+leaf's own input, the transmit banks' clock came 71 ps after that of the
+ingress flops that write them (run route-third at FF, an estimate since it
+rests on the abstract macro view), which the macro's 50 ps hold could not
+absorb.
+
+The stage mends the clock pins that read over 50 ps at SS once the tree is
+built, by upsizing their leaf buffer or by moving the far pins to a copy of
+the leaf fed from the same net, so that later stages find no slow clock pin.
+
+Insertion budget of ``core_clk``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table splits the ``core_clk`` insertion delay at SS along its latest
+path, from the ``core_clk`` pin to a register behind a clock gate. The
+measured column is the tree of run route-third at the clock tree stage,
+timed on the placement estimates with the clock wires on M5, where it reads
+429.7 ps. The routed tree of that run read 415.2 ps, so the estimates read
+insertion about 15 ps high but skew 12 to 19 ps low. The budget meets the
+350 ps limit with 55 ps to spare for skew and for the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells on the path
+     - Measured (ps)
+     - Budget (ps)
+   * - Trunk from the pin to the tree root in the logic band
+     - input buffer, scan mux, root buffer, 126 um of wire, tree root buffer
+     - 128
+     - 110
+   * - Distribution to the clock gates
+     - three branch buffers
+     - 69
+     - 70
+   * - Leaf of the clock gate tree
+     - one ``BUFx8`` with its wire
+     - 36
+     - 30
+   * - Clock gate
+     - ``ICGx2`` with its wire
+     - 36
+     - 30
+   * - Distribution and leaves behind the gate
+     - two buffers
+     - 57
+     - 55
+   * - Balancing delay buffers
+     - four ``BUFx16f`` on this path, five at the register root
+     - 104
+     - 0
+   * - Total
+     -
+     - 430
+     - 295
+
+The ungated registers share the trunk and must arrive within the same total.
+Their tree takes 157 ps over six branch levels and 49 ps in its slowest leaf.
+The balancing delay buffers carry no budget. The tree builder pads every
+branch up to its slowest clock gate branch and then pads the register root to
+match, so the latest gated path itself carries four of them. Taking them out
+of a built tree left the ungated registers at 316 to 349 ps but raised the
+skew to 103 ps, since they also served as repeaters on the trunk and leaves.
+The tree does not meet this budget yet; signoff/pending gives the figures.
 
 Each ``rx_clk`` is built as a balanced tree over its group's capture and FIFO
 write flops. The capture flops stand in a column beside their pins.
@@ -741,6 +805,15 @@ shift an edge.
   bound is kept so that the path still has one.
 * In shift the forwarded clock ports carry ``scan_clk``, which nothing
   samples, so they have no check.
+* In shift, the hold checks from ``s_tx_tdata`` into the data inputs of the
+  ingress buffer's first entry (``ingress.buffer_data[0]`` to ``[127]``) are
+  waived. With ``scan_en`` at 1 the scan flop's next state is its inverted
+  scan input whatever D holds, but the kit's hold arc on D carries no scan
+  enable condition. Each bit also feeds the second entry, whose hold check
+  stays, so every port keeps one. ``make scan-data-hold`` proves from the
+  netlist and the kit's Liberty that each waived D input is unobserved with
+  ``scan_en`` at 1, and ``make scan-data-hold-case`` shows the proof failing
+  on wrong cells, enables and pins.
 
 Floorplan
 ---------
@@ -807,5 +880,7 @@ Test
 
 Scan flops replace plain flops after synthesis, and eight chains are stitched
 by location: chains 0 to 5 on ``core_clk``, 6 on ``rx_clk_a`` and 7 on
-``rx_clk_b``. Reset synchronizers are not scanned, and no chain ends on a
+``rx_clk_b``. Once the clock trees are built, each chain is reordered by
+clock leaf, so that most hops stay on one leaf net and the others cross
+between neighbouring leaves. Each chain keeps its flops and its clock. Reset synchronizers are not scanned, and no chain ends on a
 synchronizer's first stage. ``scan_en`` opens every clock gate.

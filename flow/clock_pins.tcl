@@ -1,19 +1,10 @@
 # Clock pin slew mending
 
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
-}
-
 # Mend clock pins slower than the limit at SS. Sign-off holds clock pins to 60 ps at TT, and these slews come
 # mostly from the wire, so SS reads them only a few percent above TT. A tree buffer below the largest size
-# is upsized; the far pins of a largest one get a buffer of their own at their center. Clock gates and the
-# transmit delay cells are reported and left alone. The new buffers and nets are named with the prefix.
-# Estimate the wires again after the call.
+# is upsized; the far pins of a largest one move to a copy of it at their center, fed from the same net, so
+# that they keep the depth of the other pins. Clock gates and the transmit delay cells are reported and left
+# alone. The new buffers and nets are named with the prefix. Estimate the wires again after the call.
 proc mend_clock_pins {limit prefix} {
   set next_size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -27,9 +18,8 @@ proc mend_clock_pins {limit prefix} {
     puts "clock pins: [get_full_name $pin] at [format %.1f $slew] ps"
   }
 
-  # Split the nets of the largest buffers first, then upsize the others. A swap through odb leaves the
-  # estimated wires stale, and insert_buffer stops on stale wires (EST-0104), so the swaps come last and
-  # the caller estimates again.
+  # Copy the largest buffers first, then upsize the others. A swap through odb leaves the estimated wires
+  # stale, so the swaps come last and the caller estimates again.
   set upsized 0
   set split 0
   set swaps {}
@@ -39,15 +29,27 @@ proc mend_clock_pins {limit prefix} {
     if {[dict exists $next_size $master]} {
       lappend swaps $driver [dict get $next_size $master]
     } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
-      set x 0.0
-      set y 0.0
+      set x 0
+      set y 0
       foreach pin $pins {
         set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        set x [expr {$x + [microns [$box xMin]] / [llength $pins]}]
-        set y [expr {$y + [microns [$box yMin]] / [llength $pins]}]
+        set x [expr {$x + [$box xMin] / [llength $pins]}]
+        set y [expr {$y + [$box yMin] / [llength $pins]}]
       }
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
-        -location [list $x $y] -buffer_name ${prefix}_buffer_$split -net_name ${prefix}_$split
+
+      # Copy the leaf beside the far pins
+      set copy [odb::dbInst_create [block] [$driver getMaster] ${prefix}_buffer_$split]
+      $copy setLocation [expr {round($x)}] [expr {round($y)}]
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create [block] ${prefix}_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      foreach pin $pins {
+        set term [sta::sta_to_db_pin $pin]
+        $term disconnect
+        $term connect $net
+      }
       incr split
     } else {
       puts "clock pins: $name is driven by $master, left as it is"
@@ -57,5 +59,5 @@ proc mend_clock_pins {limit prefix} {
     $driver swapMaster [[ord::get_db] findMaster $master]
     incr upsized
   }
-  puts "clock pins: [dict size $slow_pins] nets above [format %.1f $limit] ps, $upsized drivers upsized, $split nets split"
+  puts "clock pins: [dict size $slow_pins] nets above [format %.1f $limit] ps, $upsized drivers upsized, $split leaves copied"
 }

@@ -65,6 +65,16 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# Return the instance that drives a net, or NULL
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 proc output_net {inst} {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal]} {

@@ -1,21 +1,12 @@
 # Clock trees
 source flow/common.tcl
+source flow/clock_pins.tcl
 read_db $build_dir/5_place.odb
 read_timing_views slow
 read_sdc constraints/func.sdc
 set_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use $dont_use_cells
-
-# Return the instance that drives a net, or NULL
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
-}
 
 proc term_location {term} {
   lassign [$term getAvgXY] found x y
@@ -171,8 +162,8 @@ proc leaf_buffers {} {
   return $leaves
 }
 
-# Find the net that feeds the leaf buffer nearest to a point
-proc parent_near {x y} {
+# Find the net that feeds the leaf buffer nearest to a point, or the net the given number of tree levels above it
+proc parent_near {x y {levels 0}} {
   global leaves
   set best NULL
   set best_distance 1e30
@@ -183,7 +174,13 @@ proc parent_near {x y} {
       set best_distance $distance
     }
   }
-  return [[$best findITerm A] getNet]
+  set net [[$best findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 # Drive some pins from a new clock buffer at their center, fed from the given net
@@ -206,10 +203,13 @@ proc hang_branch {terms name parent {master BUFx8_ASAP7_75t_SL}} {
 set leaves [leaf_buffers]
 puts "Core tree leaf buffers: [llength $leaves]"
 
-# Hang each macro on a buffer of its own beside the nearest leaf buffer, so that it sees the registers' latency
+# Hang each macro on a buffer of its own, fed from two levels above the nearest leaf buffer. Fed from the
+# leaf's own input, as in run route-third, the macro clock came 71 ps after that of the ingress flops that
+# write the transmit banks, and their data inputs missed the macro's 50 ps hold at FF. Each level is about
+# 19 ps at FF, and the bank inputs keep at least 174 ps of setup slack at SS.
 set index 0
 foreach terms $macro_clock_terms {
-  hang_branch $terms macro_$index [parent_near {*}[center $terms]]
+  hang_branch $terms macro_$index [parent_near {*}[center $terms] 2] BUFx12f_ASAP7_75t_SL
   incr index
 }
 
@@ -242,6 +242,10 @@ detailed_placement
 # Time the forwarded clocks with the tree propagated, at the slow corner alone
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Mend the clock pins above 50 ps at SS now, so that global routing finds none
+mend_clock_pins 50.0 clock_leaf
 estimate_parasitics -placement
 
 proc worst_port_slack {ports side} {

@@ -10,6 +10,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Reorder the scan chains by clock leaf, now that the trees exist
+set scan_stitch_step clock_leaf
+source flow/scan_chains.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+
 # Delay the receive lanes, so that hold repair does not stop at their port paths
 delay_receive_lanes
 

@@ -1,7 +1,7 @@
 # Global routing
 source flow/common.tcl
 source flow/clock_pins.tcl
-read_db $build_dir/6_2_repair.odb
+read_db $build_dir/6_2_shift.odb
 read_timing_views {slow fast}
 set_parasitics
 read_repair_constraints
@@ -12,10 +12,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_r
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
 
-# Repair hold on the placement estimates before routing. Repair on the global routes is slow, since every
-# buffer reroutes its nets. The placement estimates read hold about 5 ps better than the extracted wires,
-# so the margin is 15 ps. A repair call can stop after one pass with misses left, so it is called again
-# while it still gains.
+# Repair hold on the placement estimates before routing, where most of it is fast. Repair on the global
+# routes is slow, since every buffer reroutes its nets, so only the paths that the estimates read too well
+# are left to it. A repair call can stop after one pass with misses left, so it is called again while it
+# still gains.
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 set hold_margin 15
@@ -53,6 +53,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup on the global routes
 repair_timing -setup -setup_margin 0
+
+# Repair hold again on the global routes, after the clock pin mending has moved some capture clocks. In run
+# route-third the global routes read the scan and queue manager hold paths at most 5.5 ps better than the
+# extracted wires, hence the 10 ps margin.
+repair_timing -hold -hold_margin 10
 
 # Legalize the new cells and route their nets
 detailed_placement
