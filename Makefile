@@ -103,8 +103,8 @@ scan-shift-case: final
 
 # Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
 # The measurements are run one by one, since a failing one would stop make before the rest of physical-reports.
-OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift xcheck
-OWN_CASES = report-cases scan-shift-case xcheck-case flow-check-cases
+OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xcheck
+OWN_CASES = report-cases scan-shift-case scan-data-hold-case handoff-sdc-case xcheck-case flow-check-cases
 signoff: final gds views
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_CASES); do \
@@ -113,3 +113,16 @@ signoff: final gds views
 	done; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# Prove the shift hold exception on the ingress buffer's data inputs from the netlist and the kit's Liberty,
+# and show that the proof fails on each deliberately wrong input
+SCAN_DATA_HOLD_NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_DATA_HOLD_CASES ?= build/scan-data-hold-case
+
+.PHONY: scan-data-hold scan-data-hold-case
+
+scan-data-hold: final
+	python3 scripts/scan_data_hold.py --sdc constraints/shift.sdc --netlist $(SCAN_DATA_HOLD_NETLIST)
+
+scan-data-hold-case: final
+	bash tests/cases/scan_data_hold/run.sh $(SCAN_DATA_HOLD_NETLIST) $(SCAN_DATA_HOLD_CASES)

@@ -62,20 +62,29 @@ place: global_place
 
 cts: place
 	@$(STAGE) cts $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_1_cts.odb \
 	  -- $(OPENROAD) flow/cts.tcl
 
 cts_repair: cts
 	@$(STAGE) cts_repair $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_1_cts.odb flow/cts_repair.tcl $(FLOW_COMMON) constraints/func.sdc \
-	  --outputs $(FLOW_BUILD)/6_2_repair.odb \
+	  --inputs $(FLOW_BUILD)/6_1_cts.odb flow/cts_repair.tcl flow/scan_chains.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/6_2_repair.odb $(FLOW_BUILD)/scan_chains.rpt $(FLOW_BUILD)/scan_chains.order \
 	  -- $(OPENROAD) flow/cts_repair.tcl
 	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_2_repair REPORTED_WIRES=placement
 
-global_route: cts_repair
+# Hold repair in shift mode, in a session of its own, since shift.sdc cannot be read over func.sdc
+.PHONY: shift_hold
+shift_hold: cts_repair
+	@$(STAGE) shift_hold $(OPENROAD_STAGE) \
+	  --inputs $(FLOW_BUILD)/6_2_repair.odb flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_FILES) \
+	  --outputs $(FLOW_BUILD)/6_2_shift.odb \
+	  -- $(OPENROAD) flow/shift_hold.tcl
+	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_2_shift REPORTED_WIRES=placement
+
+global_route: shift_hold
 	@$(STAGE) global_route $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_2_repair.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/6_2_shift.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_3_grt.odb \
 	  -- $(OPENROAD) flow/global_route.tcl
 	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_3_grt REPORTED_WIRES=global
@@ -86,12 +95,14 @@ detail_route: global_route
 	  --outputs $(FLOW_BUILD)/6_4_route.odb \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
-# Timing ECO on the routed database. It is left out of the chain: its detailed routing reroutes every net in
-# the first iteration and ran out of memory (44 GB) a tenth of the way through.
+# Timing ECO on the routed database. It reroutes only the nets it changes, but the router's first iteration
+# still visits every tile of the core: with 855 nets to reroute it reached 26 GB a tenth of the way through,
+# as the first iteration of a full detailed route does. It is left out of the chain for now.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
-	  --outputs $(FLOW_BUILD)/6_5_eco.odb \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) \
+	    constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
 	  -- $(OPENROAD) flow/eco.tcl
 
 final: detail_route
@@ -146,7 +157,7 @@ VIEWS_DIR = $(FLOW_BUILD)/views
 MODEL_CORNER_slow = SS
 MODEL_CORNER_fast = FF
 
-.PHONY: gds views views-physical
+.PHONY: gds views views-physical handoff-sdc-check handoff-sdc-case
 
 # Stream the final DEF; macros without a layout stay black boxes of their LEF
 gds: final
@@ -158,15 +169,32 @@ gds: final
 	  --black-box $(STREAM_MACROS)
 	@grep -E 'black box|GDS has|ports have' $(FLOW_BUILD)/gds.log
 
-views: views-model-slow views-model-fast
+views: views-model-slow views-model-fast views-sdc-func views-sdc-shift
 
-# Write the netlists, the abstract, the extracted parasitics and both modes' constraints
+# Write the netlists, the abstract and the extracted parasitics
 views-physical: final
 	@$(STAGE) views $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) \
-	  --outputs $(addprefix $(VIEWS_DIR)/ilkn_bridge,.v .pwr.v .lef .spef .func.sdc .shift.sdc) \
+	  --inputs $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) \
+	  --outputs $(addprefix $(VIEWS_DIR)/ilkn_bridge,.v .pwr.v .lef .spef) \
 	  -- $(OPENROAD) flow/views.tcl
 	@grep '^views:' $(FLOW_BUILD)/views.log
+
+# Resolve one mode's port delays at one corner (views-delays-func.slow), each in a session of its own
+views-delays-%: views-physical
+	@$(STAGE) views_delays_$* $(OPENROAD_STAGE) \
+	  --inputs $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/ilkn_bridge.spef flow/views.tcl $(FLOW_COMMON) \
+	    constraints/$(word 1,$(subst ., ,$*)).sdc \
+	  --outputs $(VIEWS_DIR)/$(word 1,$(subst ., ,$*)).$(MODEL_CORNER_$(word 2,$(subst ., ,$*))).delays \
+	  -- env VIEWS_MODE=$(word 1,$(subst ., ,$*)) VIEWS_CORNER=$(word 2,$(subst ., ,$*)) $(OPENROAD) flow/views.tcl
+	@grep '^views:' $(FLOW_BUILD)/views_delays_$*.log
+
+# Write one mode's stand-alone constraints, with the port delays of both corners as plain numbers
+views-sdc-%: views-delays-%.slow views-delays-%.fast
+	@$(STAGE) views_sdc_$* $(OPENROAD_STAGE) \
+	  --inputs $(VIEWS_DIR)/$*.SS.delays $(VIEWS_DIR)/$*.FF.delays flow/views.tcl $(FLOW_COMMON) constraints/$*.sdc \
+	  --outputs $(VIEWS_DIR)/ilkn_bridge.$*.sdc \
+	  -- env VIEWS_MODE=$* $(OPENROAD) flow/views.tcl
+	@grep '^views:' $(FLOW_BUILD)/views_sdc_$*.log
 
 # Write the Liberty model of one corner, each in a session of its own
 views-model-%: views-physical
@@ -175,3 +203,11 @@ views-model-%: views-physical
 	  --outputs $(VIEWS_DIR)/ilkn_bridge_$(MODEL_CORNER_$*).lib \
 	  -- env VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl
 	@grep '^views:' $(FLOW_BUILD)/views_$*.log
+
+# Time the hand-off constraints alone against the sign-off constraints on the final layout, both modes at SS and FF
+handoff-sdc-check: views
+	@python3 scripts/handoff_sdc_check.py --build $(FLOW_BUILD) --out $(FLOW_BUILD)/handoff_sdc_check
+
+# Show that the check fails on a hand-off SDC with one budget changed
+handoff-sdc-case: views
+	@bash tests/cases/handoff_sdc/run.sh $(FLOW_BUILD)

@@ -1,0 +1,440 @@
+Sangamon-ILKN integration notes
+===============================
+
+``ilkn_bridge`` is one flat hardened block in ASAP7 that you place on the
+chiplet once for each neighbor die. Its fabric side faces west and its PHY
+side faces east. These notes give what you need to place, supply, clock,
+reset, time and test it. The ports and registers are specified in the
+interface specification, and the design in the specification.
+
+Every figure below comes from the routed layout of run ``route-third``
+unless another run is named. Figures marked *(estimate)* rest on the
+typical-only SRAM timing models or on the abstract macro views, which give
+the macros' timing, power and clock pins. The outline has since been frozen
+at a die of 257.256 by 333.18 um (specification, section Floorplan), so the
+next routed pass moves the pin spans and the straps with its core. Take the
+positions from the abstract of the pass that you integrate.
+
+Outline and pins
+----------------
+
+The die of run ``route-third`` is 258.228 um east-west by 334.53 um
+north-south, with the core 2.16 um inside it on every side. Coordinates are
+in um from the south-west corner of the die. Every signal pin is an M4
+rectangle of 0.144 by 0.024 um on the die edge, on an M4 track.
+
+The west edge holds the fabric streams, the credits, the status outputs, the
+clock, reset and test ports, from north to south at a pitch of 0.24 um,
+with ``core_clk`` at the center of the logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, north to south
+     - Count
+     - y (um)
+   * - ``s_tx_tvalid``, ``s_tx_tready``, ``s_tx_tlast``
+     - 3
+     - 206.364 to 205.884
+   * - ``s_tx_tdest[0]`` to ``[5]``
+     - 6
+     - 205.644 to 204.444
+   * - ``s_tx_tkeep[0]`` to ``[15]``
+     - 16
+     - 204.204 to 200.604
+   * - ``s_tx_tdata[0]`` to ``[127]``
+     - 128
+     - 200.364 to 169.884
+   * - ``tx_credit_valid``, ``tx_credit_channel[0]`` to ``[5]``
+     - 7
+     - 169.644 to 168.204
+   * - ``link_up``, ``link_error``, ``rst_n``
+     - 3
+     - 167.964 to 167.484
+   * - ``core_clk``
+     - 1
+     - 167.244
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - 3
+     - 167.004 to 166.524
+   * - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 16
+     - 166.284 to 162.684
+   * - ``rx_credit_valid``, ``rx_credit_channel[0]`` to ``[5]``
+     - 7
+     - 162.444 to 161.004
+   * - ``m_rx_tvalid``, ``m_rx_tready``, ``m_rx_tlast``, ``m_rx_tuser``
+     - 4
+     - 160.764 to 160.044
+   * - ``m_rx_tdest[0]`` to ``[5]``
+     - 6
+     - 159.804 to 158.604
+   * - ``m_rx_tkeep[0]`` to ``[15]``
+     - 16
+     - 158.364 to 154.764
+   * - ``m_rx_tdata[0]`` to ``[127]``
+     - 128
+     - 154.524 to 124.044
+
+The east edge holds the eight PHY lanes in lane order, lane 0 northmost, at
+a pitch of 0.288 um. Each lane's 32 pins are contiguous, its 16 transmit bits
+first and then its 16 receive bits, bit 0 northmost. Each group's clock and
+reset pins stand between its second and third lane, at the center of the
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, north to south
+     - Group
+     - y (um)
+   * - ``tx_lane0_data``, ``rx_lane0_data``
+     - a
+     - 204.828 to 195.900
+   * - ``tx_lane1_data``, ``rx_lane1_data``
+     - a
+     - 195.612 to 186.684
+   * - ``tx_clk_a``, ``rx_clk_a``, ``rx_rst_a_n``
+     - a
+     - 186.396, 186.108, 185.820
+   * - ``tx_lane2_data``, ``rx_lane2_data``
+     - a
+     - 185.532 to 176.604
+   * - ``tx_lane3_data``, ``rx_lane3_data``
+     - a
+     - 176.316 to 167.388
+   * - ``tx_lane4_data``, ``rx_lane4_data``
+     - b
+     - 167.100 to 158.172
+   * - ``tx_lane5_data``, ``rx_lane5_data``
+     - b
+     - 157.884 to 148.956
+   * - ``tx_clk_b``, ``rx_clk_b``, ``rx_rst_b_n``
+     - b
+     - 148.668, 148.380, 148.092
+   * - ``tx_lane6_data``, ``rx_lane6_data``
+     - b
+     - 147.804 to 138.876
+   * - ``tx_lane7_data``, ``rx_lane7_data``
+     - b
+     - 138.588 to 129.660
+
+The block holds the spread across each lane's 16 bits within 50 ps at its
+own pins, at SS and FF. The spread of your wiring between the pins and the
+PHY adds to it.
+
+Routing over the block
+----------------------
+
+The block routes signals on M1 to M7. Your bus may use the M7 bands that the
+block leaves open, 10 um wide every 30 um from x = 0, over the whole height
+of the block. On the die of run ``route-third`` these are the nine bands
+from x = 0, 30, 60, 90, 120, 150, 180, 210 and 240 um, each 10 um wide. The
+abstract ``ilkn_bridge.lef`` has no M7 pin or obstruction inside them, and
+the views stage refuses to write one that has. Everything of M7 outside the
+bands, and all of M1 to M6, belongs to the block.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are M7 straps
+over the whole height of the block, one ``VDD`` and ``VSS`` pair near the
+middle of each 20 um gap between the bands. The straps are 0.544 um wide with
+4.0 um between the two of a pair. Under them the block has M5 vertical and M6
+horizontal straps, M1 and M2 rails, and an M5 grid over each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap x (um), one per gap
+   * - ``VSS``
+     - 17.184 to 17.728, then every 30 um up to 227.184 to 227.728
+   * - ``VDD``
+     - 21.728 to 22.272, then every 30 um up to 231.728 to 232.272
+
+Feed every strap from your M8. The block's static IR drop in run
+``route-third`` is 2.24% on VDD and 1.75% on VSS *(estimate)*, against the
+3% per rail that the specification gives the block, at the workload's power
+of 226.8 mW *(estimate)*. Both rest on the macro power that the abstract
+views take, 6 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeregfile_128x64``. The sign-off configuration names no feed points, so
+that run fed each rail over the whole length of its M7 straps. Feed points
+further apart than that raise the block's own drop. Your grid's drop, from
+the supply down to the straps, adds to the block's. If the chiplet holds 3%
+per rail in all, 0.76% of VDD and 1.25% of VSS remain for your grid and the package.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - the chiplet PLL
+     - 889 ps
+     - func
+   * - ``rx_clk_a``, ``rx_clk_b``
+     - forwarded by the far die with its lane groups a and b, any phase,
+       asynchronous to ``core_clk`` and to each other
+     - 889 ps nominal
+     - func
+   * - ``tx_clk_a``, ``tx_clk_b``
+     - output ports, ``core_clk`` inverted inside the block
+     - 889 ps
+     - func
+   * - ``scan_clk``
+     - the tester
+     - 5 ns
+     - shift
+
+Each transmit group's output flops launch on the rising edge of
+``core_clk``, which leaves the block as the falling edge of its ``tx_clk``.
+The data of a group changes within 70 ps of that falling edge at the pins.
+With a 50% duty cycle on ``core_clk`` it is stable from 70 ps after one
+falling edge to 70 ps before the next, with the rising edge of ``tx_clk`` in
+the middle. At the block's pins the data
+changed from 35.4 ps before to 13.3 ps after the falling edge at SS, and from
+13.3 ps before to 8.6 ps after it at FF (run ``route-third``, per-lane skew
+report).
+
+Receive data must be valid from 180 ps before to 180 ps after its group's
+``rx_clk`` rising edge at the block's pins. The block captures it on that
+edge in a column of flops beside the pins.
+
+The latest ``core_clk`` register arrival is 415.2 ps after the pin at SS and
+284.0 ps at FF, and the register arrivals spread over 85.2 ps at SS and 64.6
+ps at FF (run ``route-third``, clock tree report). The specification's
+targets are 350 ps and 80 ps, which SS misses. The Liberty views carry these
+latencies in their arcs, so balance your clock tree to them.
+
+Port budgets
+------------
+
+The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 27 ps of setup and 8 ps of hold uncertainty on every clock, 5%
+on-chip variation on cells and wires and 10% on the macros. Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF. Your side
+must meet these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (func)
+     - Reference
+     - Input delay (ps)
+     - Output delay (ps)
+   * - fabric streams and credits
+     - mean ``core_clk`` arrival at the registers
+     - 0 to 400
+     - 0 to 360
+   * - ``link_up``, ``link_error``
+     - mean ``core_clk`` arrival
+     - 
+     - 0 to 360
+   * - ``scan_in``, ``scan_out``, chains 0 to 5
+     - mean ``core_clk`` arrival
+     - 0 to 400
+     - 0 to 360
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - mean ``rx_clk_a`` arrival
+     - 0 to 400
+     - 0 to 360
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - mean ``rx_clk_b`` arrival
+     - 0 to 400
+     - 0 to 360
+   * - ``rx_laneN_data``
+     - its group's ``rx_clk`` at the pin, rising edge
+     - 180 to 709
+     - 
+   * - ``tx_laneN_data``
+     - its group's ``tx_clk`` at the pin, falling edge, the same edge that
+       launches the data
+     - 
+     - -70 to 70
+   * - ``rst_n``, ``rx_rst_a_n``, ``rx_rst_b_n``
+     - none
+     - at most 889 from the pin to the synchronizers, no hold check
+     - 
+
+In shift every input and output has 1,000 ps, 20% of the ``scan_clk``
+period, from the mean ``scan_clk`` arrival at the registers, and the
+forwarded clock ports carry ``scan_clk`` unchecked.
+
+A budget from the mean arrival counts from the register whose clock arrival
+lies nearest the mean of all the registers of that clock. The hand-off SDC
+gives it as plain input and output delays. Each budget is moved by that
+register's late arrival for ``-max`` and by its early arrival for ``-min``,
+which differ between the corners. On the layout of run ``route-third`` the
+arrivals are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early (ps)
+     - SS late (ps)
+     - FF early (ps)
+     - FF late (ps)
+   * - ``core_clk``
+     - 322.365
+     - 374.893
+     - 220.112
+     - 253.218
+   * - ``rx_clk_a``
+     - 208.755
+     - 244.736
+     - 139.477
+     - 161.979
+   * - ``rx_clk_b``
+     - 191.663
+     - 225.210
+     - 126.334
+     - 147.005
+   * - ``scan_clk`` (shift)
+     - 389.334
+     - 451.501
+     - 248.307
+     - 285.276
+
+So at SS a fabric input has ``-max 774.893`` and ``-min 322.365`` against
+``core_clk``, and a fabric output ``-max -14.893`` and ``-min -322.365``.
+
+PHY
+---
+
+The receive reserve assumes that each PHY crossing, from this block's pins to
+the far die's pins and back again, takes at most 8 core cycles each way
+(specification, section Receive reserve). With that figure the reserve is 60
+blocks, the reset value of RX_RESERVE. A PHY and package with a longer
+crossing need a larger RX_RESERVE, which you set by a configuration write.
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously. Each is released
+through synchronizers in the domains it resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``rst_n``
+     - 4 cycles of ``core_clk`` with both rx clocks running
+     - every domain, all credits and every queue
+   * - ``rx_rst_a_n``
+     - 4 cycles of ``rx_clk_a``
+     - the capture logic and FIFO write side of lanes 0 to 3
+   * - ``rx_rst_b_n``
+     - 4 cycles of ``rx_clk_b``
+     - the same for lanes 4 to 7
+
+Start ``core_clk`` and both rx clocks before you release ``rst_n``. Beyond
+that the resets need no order. Each crossing FIFO holds both sides until each
+has seen the other side's release, so the three may be released in any order
+and one may be asserted alone. The PHY keeps a group's reset low while the
+group's clock is not running, and for at least 4 of its cycles once it runs.
+A group reset drops the alignment of all eight lanes and lowers ``link_up``.
+
+``rst_n`` also clears the bridge's credit state on both fabric streams, so
+you must clear the fabric's own transmit and receive credit state whenever
+you assert it. While a reset is asserted no port takes a transfer, and in the
+first cycle after ``rst_n`` is released internally the ports are ready again.
+
+Test
+----
+
+``test_mode`` high selects ``scan_clk`` at the clock muxes of the
+``core_clk``, ``rx_clk_a`` and ``rx_clk_b`` roots and holds every internal
+reset inactive. ``scan_en`` high makes every scan flop load its scan input
+and opens every clock gate. Hold both low in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Functional clock
+     - Flops (run ``route-third``)
+   * - 0 to 5
+     - ``core_clk``
+     - 3,317 each
+   * - 6
+     - ``rx_clk_a``
+     - 1,230
+   * - 7
+     - ``rx_clk_b``
+     - 1,230
+
+The chains are stitched by location after placement. The ASAP7 scan flop
+has only an inverting output, and each chain inverts once at every flop. So
+chains 0 to 5 return their scan input inverted after 3,317 shift cycles, and
+chains 6 and 7 return it as it went in after 1,230. Reset synchronizers are
+not scanned. The chain order of a build is in ``scan_chains.order`` of its build
+folder, and ``make scan-shift`` shifts a pattern through every chain of the
+final netlist.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views/`` from the
+final database, and ``make gds`` writes ``build/flow/6_final.gds``. Each
+timing view is written in a session of its own, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ilkn_bridge.v``
+     - netlist without taps, fill and decap
+   * - ``ilkn_bridge.pwr.v``
+     - netlist with every cell and its supply pins
+   * - ``ilkn_bridge.lef``
+     - abstract, with the M7 bands left open
+   * - ``ilkn_bridge.spef``
+     - parasitics extracted from the routed layout
+   * - ``ilkn_bridge_SS.lib``, ``ilkn_bridge_FF.lib``
+     - timing models at SS and FF, written without the input drivers
+   * - ``ilkn_bridge.func.sdc``, ``ilkn_bridge.shift.sdc``
+     - hand-off constraints of both modes
+
+The other files in the folder (``*.delays``, ``func.model.sdc``,
+``shift.resolve.sdc``) are the views stage's working files.
+
+The hand-off SDC files stand alone. They are written from
+``constraints/func.sdc`` and ``constraints/shift.sdc``, with every budget
+that the sign-off constraints take from the final layout written as a plain
+number for SS and for FF. Set ``ilkn_bridge_corner`` to ``SS`` or ``FF``
+before you read one, in a session of that corner, and the file stops with an
+error when you have not. One file for each mode keeps the clocks, the
+exceptions and their reasons in one copy for both corners. Read it with the
+netlist and the SPEF to time the block alone, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty ...   ;# the kit's SS views and the two macros' views
+   read_verilog ilkn_bridge.v
+   link_design ilkn_bridge
+   read_spef ilkn_bridge.spef
+   set ilkn_bridge_corner SS
+   read_sdc ilkn_bridge.func.sdc
+
+In shift, OpenSTA passes no clock edge through the kit's clock gate while its
+``SE`` pin is held at 1, so with ``scan_en`` under case analysis it leaves the
+gated registers untimed. Free ``scan_en`` after you read the file
+(``unset_case_analysis [get_ports scan_en]``), as the block's own flow does.
+
+``make handoff-sdc-check`` reads the hand-off SDC that way, in plain OpenSTA
+sessions with only the Liberty views, the netlist and the SPEF, and compares
+the worst setup and hold slack of every port group with a flow session that
+reads the sign-off constraints on the same layout, in both modes at SS and
+FF. It fails on any difference above 0.5 ps. On the layout of run
+``route-third`` all 120 comparisons agreed, the largest difference being
+0.001 ps.
