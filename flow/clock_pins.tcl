@@ -18,10 +18,12 @@ proc mend_clock_pins {limit prefix} {
     puts "clock pins: [get_full_name $pin] at [format %.1f $slew] ps"
   }
 
-  # Copy the largest buffers first, then upsize the others. A swap through odb leaves the estimated wires
-  # stale, so the swaps come last and the caller estimates again.
+  # Copy the largest buffers first, then upsize the others. Each copy is inserted below its leaf, which the
+  # estimator follows, and then moved up to the leaf's input net through odb; a copy made through odb alone
+  # stops the estimator with EST-0104, as does a swap of a master through odb on the global routes. The odb
+  # edits come last, and the caller estimates again.
   set upsized 0
-  set split 0
+  set copies {}
   set swaps {}
   dict for {name pins} $slow_pins {
     set driver [net_driver [[block] findNet $name]]
@@ -29,35 +31,36 @@ proc mend_clock_pins {limit prefix} {
     if {[dict exists $next_size $master]} {
       lappend swaps $driver [dict get $next_size $master]
     } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
-      set x 0
-      set y 0
-      foreach pin $pins {
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        set x [expr {$x + [$box xMin] / [llength $pins]}]
-        set y [expr {$y + [$box yMin] / [llength $pins]}]
-      }
-
-      # Copy the leaf beside the far pins
-      set copy [odb::dbInst_create [block] [$driver getMaster] ${prefix}_buffer_$split]
-      $copy setLocation [expr {round($x)}] [expr {round($y)}]
-      $copy setPlacementStatus PLACED
-      set net [odb::dbNet_create [block] ${prefix}_$split]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $net
-      foreach pin $pins {
-        set term [sta::sta_to_db_pin $pin]
-        $term disconnect
-        $term connect $net
-      }
-      incr split
+      set index [expr {[llength $copies] / 2}]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [center_of $pins] \
+        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index
+      lappend copies $driver [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
     } else {
       puts "clock pins: $name is driven by $master, left as it is"
     }
   }
   foreach {driver master} $swaps {
-    $driver swapMaster [[ord::get_db] findMaster $master]
+    replace_cell [$driver getName] $master
     incr upsized
   }
+  foreach {driver copy} $copies {
+    set input [$copy findITerm A]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    puts "clock pins: [$copy getName] copies [$driver getName] beside its far pins"
+  }
+  set split [expr {[llength $copies] / 2}]
   puts "clock pins: [dict size $slow_pins] nets above [format %.1f $limit] ps, $upsized drivers upsized, $split leaves copied"
+}
+
+# Return the mean location of some pins' cells, in microns
+proc center_of {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + [microns [$box xMin]] / [llength $pins]}]
+    set y [expr {$y + [microns [$box yMin]] / [llength $pins]}]
+  }
+  return [list $x $y]
 }
