@@ -7,6 +7,24 @@ set_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use_cells
 
+proc report_slacks {label} {
+  foreach {scene path_delay} {slow max fast max slow min fast min} {
+    puts "ECO: $label, $path_delay at $scene"
+    report_checks -path_delay $path_delay -scenes $scene -format slack_only -digits 2
+  }
+}
+
+proc routable_nets_without_wires {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Time on the extracted wires. They reach the timing corners only through a SPEF: extract_parasitics alone
 # leaves the slow and fast corners without wires.
 define_process_corner -ext_model_index 0 X
@@ -14,15 +32,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_4_route.spef
 read_spef $build_dir/6_4_route.spef
 read_repair_constraints
-report_worst_slack -max
-report_worst_slack -min
+report_slacks "routed"
 
 # Note where every cell stands, so that the nets of moved and new cells can be rerouted
 set before {}
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] [[$inst getBBox] xMin],[[$inst getBBox] yMin],[[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # Delay the receive lanes where the repair after the tree has not done so already
 if {[[block] findInst rx_lane0_bit0_delay_0] eq "NULL"} {
@@ -32,10 +48,11 @@ if {[[block] findInst rx_lane0_bit0_delay_0] eq "NULL"} {
 # Mend clock pins slower than 50 ps at SS
 mend_clock_pins 50.0 clock_far
 
-# Repair slew, setup and hold on the extracted wires
+# Repair slew, setup and hold on the extracted wires. The routed database misses hold at FF on a few dozen
+# endpoints, so one percent of the cells in buffers is ample.
 repair_design_with_test_mode
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 
 # Legalize only new and resized cells; the others are locked in place meanwhile
 set locked {}
@@ -71,13 +88,91 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "ECO: [dict size $touched] nets on moved, resized or new cells"
 
-# Route the touched nets
-detailed_route -output_drc $build_dir/6_5_eco.drc.rpt \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build_dir/6_5_eco.antenna.rpt
+# Route the changed nets in a session of its own that holds every other net as special wiring. Here the
+# detailed router would load every routed net into the workers of every tile, so that even a small ECO cost
+# as much as the first iteration of a full route.
+write_def $build_dir/6_5_eco.patched.def
+set handle [open $build_dir/6_5_eco.nets w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+exec [info nameofexecutable] -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+
+# Rebuild each changed net's wire from the routed shapes, one path a shape. A box as wide as its layer's wire
+# becomes a segment with the default extension, any other box a patch.
+set tech [[ord::get_db] getTech]
+set encoder [odb::dbWireEncoder]
+set net NULL
+set handle [open $build_dir/6_5_eco.wires]
+while {[gets $handle line] >= 0} {
+  switch [lindex $line 0] {
+    violations {
+      set violations [lindex $line 1]
+    }
+    net {
+      if {$net ne "NULL"} {
+        $encoder end
+      }
+      set net [[block] findNet [lindex $line 1]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $encoder begin [odb::dbWire_create $net]
+    }
+    via {
+      lassign $line - via_name x y
+      set tech_via [$tech findVia $via_name]
+      if {$tech_via ne "NULL"} {
+        $encoder newPath [$tech_via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $tech_via
+      } else {
+        set via [[block] findVia $via_name]
+        if {$via eq "NULL"} {
+          error "ECO: via $via_name of net [$net getName] is not in the database"
+        }
+        $encoder newPath [$via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addVia $via
+      }
+    }
+    box {
+      lassign $line - layer_name x1 y1 x2 y2
+      set layer [$tech findLayer $layer_name]
+      set half [expr {[$layer getWidth] / 2}]
+      $encoder newPath $layer ROUTED
+      if {2 * $half == $y2 - $y1 && $x2 - $x1 > 2 * $half} {
+        $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+        $encoder addPoint [expr {$x2 - $half}] [expr {$y1 + $half}]
+      } elseif {2 * $half == $x2 - $x1 && $y2 - $y1 > 2 * $half} {
+        $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+        $encoder addPoint [expr {$x1 + $half}] [expr {$y2 - $half}]
+      } else {
+        $encoder addPoint $x1 $y1
+        $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+      }
+    }
+  }
+}
+if {$net ne "NULL"} {
+  $encoder end
+}
+close $handle
+
+# Check the routing
+set unrouted [llength [routable_nets_without_wires]]
+set antenna_nets [check_antennas -report_file $build_dir/6_5_eco.antenna.rpt]
+puts "ECO: $unrouted nets unrouted, $violations routing violations, $antenna_nets nets with antenna violations"
+if {$unrouted > 0 || $violations > 0 || $antenna_nets > 0} {
+  error "ECO: the rerouted database is not clean"
+}
+
+# Time the routed result on its extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_5_eco.spef
+read_spef $build_dir/6_5_eco.spef
+report_slacks "after the ECO"
 
 global_connect
 save_stage 6_5_eco
