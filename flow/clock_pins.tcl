@@ -4,8 +4,10 @@
 # mostly from the wire, so SS reads them only a few percent above TT. A tree buffer below the largest size
 # is upsized; the far pins of a largest one move to a copy of it at their center, fed from the same net, so
 # that they keep the depth of the other pins. Clock gates and the transmit delay cells are reported and left
-# alone. The new buffers and nets are named with the prefix. Estimate the wires again after the call.
-proc mend_clock_pins {limit prefix} {
+# alone. The new buffers and nets are named with the prefix. Estimate the wires again after the call. On the
+# global routes, pass upsize 0, so that every slow leaf is copied: a cell resized there with no buffer
+# inserted in the session stops the estimator with EST-0104.
+proc mend_clock_pins {limit prefix {upsize 1}} {
   set next_size {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
@@ -28,9 +30,9 @@ proc mend_clock_pins {limit prefix} {
   dict for {name pins} $slow_pins {
     set driver [net_driver [[block] findNet $name]]
     set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
-    if {[dict exists $next_size $master]} {
+    if {$upsize && [dict exists $next_size $master]} {
       lappend swaps $driver [dict get $next_size $master]
-    } elseif {$master eq "BUFx16f_ASAP7_75t_SL"} {
+    } elseif {$master eq "BUFx16f_ASAP7_75t_SL" || [dict exists $next_size $master]} {
       set index [expr {[llength $copies] / 2}]
       insert_buffer -buffer_cell $master -load_pins $pins -location [center_of $pins] \
         -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_$index

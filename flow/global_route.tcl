@@ -42,7 +42,7 @@ global_route -start_incremental
 # Mend slow clock pins on the routed wire estimates. The placed design is legalized first, which moves
 # nothing but sets up the placer's grid: insert_buffer at a location crashes without it (SIGFPE).
 detailed_placement
-mend_clock_pins 50.0 clock_far
+mend_clock_pins 50.0 clock_far 0
 estimate_parasitics -global_routing
 
 # Repair slew with a margin, since one pin read under the limit here and over it on the extracted wires.
