@@ -103,8 +103,8 @@ scan-shift-case: final
 
 # Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
 # The measurements are run one by one, since a failing one would stop make before the rest of physical-reports.
-OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xcheck
-OWN_CASES = report-cases scan-shift-case scan-data-hold-case handoff-sdc-case xcheck-case flow-check-cases
+OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
+OWN_CASES = report-cases scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
 signoff: final gds views
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_CASES); do \
@@ -126,3 +126,19 @@ scan-data-hold: final
 
 scan-data-hold-case: final
 	bash tests/cases/scan_data_hold/run.sh $(SCAN_DATA_HOLD_NETLIST) $(SCAN_DATA_HOLD_CASES)
+
+# Build the bench, run its XOFF measurement and tabulate the latency by lane and calendar page
+XOFF_BUILD = build/xoff
+.PHONY: xoff-latency xoff-latency-case
+
+xoff-latency:
+	@mkdir -p $(XOFF_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module ilkn_bridge_tb -Mdir $(XOFF_BUILD)/obj \
+	  $(RTL_FILES) macros/fakeram_256x128.v macros/fakeregfile_128x64.v tb/ilkn_bench_pkg.sv tb/ilkn_bridge_tb.sv \
+	  > $(XOFF_BUILD)/build.log 2>&1 || { tail -20 $(XOFF_BUILD)/build.log; exit 1; }
+	$(XOFF_BUILD)/obj/Vilkn_bridge_tb +test=xoff +period_ns=0.889 > $(XOFF_BUILD)/xoff.log 2>&1 || { tail -20 $(XOFF_BUILD)/xoff.log; exit 1; }
+	python3 scripts/xoff_latency.py $(XOFF_BUILD)/xoff.log | tee $(XOFF_BUILD)/xoff_latency.rst
+
+# Show that the table script fails on broken logs
+xoff-latency-case: xoff-latency
+	bash tests/cases/xoff_latency/run.sh $(XOFF_BUILD)/xoff.log $(XOFF_BUILD)/cases

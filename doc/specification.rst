@@ -540,6 +540,54 @@ credit ``GRANT_TO_CREDIT`` cycles later. It sends 32-byte packets on the
 blocked channel so that a grant falls due every two or three cycles, and it
 counts only grants that return their credit to the channel.
 
+Its ``xoff`` run sends 40 XOFF events over the eight lanes and the three
+calendar pages of 48 channels, with the lanes skewed by 2 to 7 words. The
+worst latency is 11 core cycles against the bound of 20. It ranges from 8 to
+11 cycles with no trend by page, and lanes 3, 6 and 7 reach 11. ``make
+xoff-latency`` builds the bench, runs the measurement and prints the table
+below (run ``closure-first``, one seed). The four events whose XOFF may
+leave on any lane read 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Page 0
+     - Page 1
+     - Page 2
+   * - 0
+     - 9
+     - 10
+     - 10
+   * - 1
+     - 9
+     - 10
+     - 9
+   * - 2
+     - 10
+     - 10
+     - 9
+   * - 3
+     - 11
+     - 11
+     - 11
+   * - 4
+     - 10
+     - 10
+     - 9
+   * - 5
+     - 9
+     - 10
+     - 10
+   * - 6
+     - 8
+     - 11
+     - 9
+   * - 7
+     - 10
+     - 11
+     - 9
+
 Receive reserve
 ~~~~~~~~~~~~~~~
 

@@ -1,0 +1,142 @@
+Sangamon-ILKN flow and checks
+=============================
+
+This document tells you how the layout of ``ilkn_bridge`` is built and
+checked, which checks the project adds to the ``signoff`` command, and what
+is known to be weak. The README gives the results.
+
+Make targets
+------------
+
+Each flow stage writes one database to ``build/flow`` and reruns only when
+the content of its inputs changes. Make ``build/`` a link to a folder under
+``/var/cache`` on a work machine, so that long runs survive a new checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``, ``floorplan``, ``pdn``, ``scan``, ``global_place``,
+       ``place``
+     - synthesis, the frozen outline with macros, pins and keep-outs, the
+       supply grid, scan replacement, placement with scan stitching by
+       location, and detailed placement
+   * - ``make cts``, ``cts_repair``, ``shift_hold``
+     - the clock trees with the macro branches, the transmit lane branches
+       and the clock pin mending; the reorder of the scan chains by clock
+       leaf and the repair after the tree; hold repair in shift mode
+   * - ``make global_route``, ``detail_route``, ``final``
+     - global routing with the hold, slew, clock pin and setup repairs,
+       detailed routing, and the final database with its SPEF
+   * - ``make eco``
+     - the timing ECO on the routed database, which routes only its changed
+       nets; it is not in the chain yet
+   * - ``make gds``, ``make views``
+     - the GDS, and the hand-off netlists, abstract, SPEF, Liberty at SS and
+       FF, and the stand-alone constraints of both modes
+   * - ``make flow-image``, ``make final-image``
+     - the layout pictures of the placed and the routed design
+   * - ``make bench``, ``make mutants``, ``make coverage``
+     - the testbench, the mutant check and the coverage run through
+       ``signoff``
+   * - ``make model``
+     - the two Murphi protocol models (outside CI, about 6 minutes)
+   * - ``make pytest``
+     - the reference model's tests
+   * - ``make ci``
+     - the checks that CI runs on every landing
+   * - ``make signoff``
+     - rebuilds everything to GDS and the views, runs the project's own
+       checks and their failing cases, then ``signoff run``
+
+Detailed routing peaks at about 43 GB on 8 threads, so run nothing else large
+beside it on a 48 GB machine. ``make signoff`` from a clean checkout took 5
+hours 9 minutes on 8 threads in run ``clean-rebuild``, 2 hours 50 minutes of
+it in detailed routing and 73 minutes in ``signoff run``.
+
+Checks of the project's own
+---------------------------
+
+``signoff`` does not measure every target of the specification, so the
+project checks the rest with short scripts of its own. ``make signoff`` runs
+each of them, and each has been seen to fail on a deliberately wrong input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Failing cases
+   * - Per-lane receive and transmit spread, 50 ps at SS and FF, written as
+       the per-lane skew report for integration
+     - ``make lane-skew`` (``flow/lane_skew.tcl``, ``scripts/lane_skew.py``)
+     - ``make lane-skew-cases``: a capture flop moved far from its pin, a cut
+       capture net, an open output
+   * - ``core_clk`` skew 80 ps and insertion 350 ps, SS and FF
+     - ``make clock-report`` (``flow/clock_report.tcl``)
+     - ``make clock-report-cases``: the placed database, which has no tree
+   * - Routed utilization 53% and SLVT share 32%
+     - ``make area-report`` (``flow/area_report.tcl``)
+     - ``make area-report-cases``: every cell swapped to SLVT, every cell
+       upsized
+   * - Scan chains shift through the final netlist
+     - ``make scan-shift`` (``scripts/scan_shift.py``)
+     - ``make scan-shift-case``: swapped, cut and misordered chains
+   * - The shift hold waiver on the ingress buffer's first entry holds
+     - ``make scan-data-hold`` (``scripts/scan_data_hold.py``)
+     - ``make scan-data-hold-case``: cells whose next state follows D with
+       scan enable high, an inverted enable, an output that reads D, a cell
+       without scan enable, a waived pin that is no D input, and others
+   * - The hand-off constraints give the sign-off port slacks
+     - ``make handoff-sdc-check`` (``scripts/handoff_sdc_check.py``)
+     - ``make handoff-sdc-case``: one budget moved by 1 ps
+   * - No control output unknown after reset (Icarus, four-state)
+     - ``make xcheck`` (``scripts/xcheck.sh``)
+     - ``make xcheck-case``: a design that is never reset
+   * - Outline, floorplan, pins, macros, chains and layers of the placed
+       design
+     - ``make flow-ci`` (``scripts/check_floorplan.py``)
+     - ``make flow-check-cases``
+
+The constraints set no slew limit on clock paths, so no clock slew script is
+needed; ``signoff`` holds clock pins to the kit's limit. A design of one flat
+level has no flat-timing script to write.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``af5675f``, the last commit that changed a file
+under ``rtl/``. The routed passes and the bench runs since then called for no
+RTL change. The bench, the coverage runs and the mutants found no fault, and
+every sign-off miss of runs ``route-first`` to ``route-third`` lies in the
+layout, the constraints or the pairing of two merged registers. The outline
+was frozen from the routed design of run ``route-third`` (see the
+specification, section Floorplan).
+
+Known weaknesses
+----------------
+
+* The ``core_clk`` tree misses its insertion target at SS, and its skew too.
+  The tree builder pads every clock gate branch up to the slowest one and
+  then pads the register root to match (run ``closure-first``).
+* The ECO stage is not in the chain and has not run whole. Holding the
+  untouched nets as special wiring routed a small change in 110 s, but a
+  repair of 855 nets still took 12.6 GB and over 20 minutes.
+* The global routes read the long data nets into the transmit banks up to 34
+  ps better for hold than the extracted wires (run ``route-third``).
+* The flow's own shift sessions resolve the port budgets with ``scan_en``
+  held, so they place them on another register than sign-off does, 4.5 to
+  7.0 ps apart. The shift hold repair asks the port paths for 15 ps more.
+* The receive trees are balanced trees, not the single level to the capture
+  column that the plan gives. Three buffers on each receive lane bit, added
+  before hold repair, make up for their latency.
+* The rtl check proves the running disparity of the transmit lanes only by
+  its random runs, since synthesis merges bit 0 of two registers behind it.
+  In run ``route-second``, bit 3 of six lanes never changed in those runs,
+  so that bit is neither proved nor exercised there.
+* The transmit link RAM reads and their refill logic are unreachable under
+  the credit rules, and ``tx_queue`` and ``rx_queue`` carry two copies of one
+  queue scheme.
+* Bring-up on an idle link can hold a false word lock until the
+  five-metaframe timeout.
