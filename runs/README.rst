@@ -88,8 +88,18 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (detailed router), drc check passes
      - 20,718 (bit for bit as ``route-third``)
+   * - ``closure-first``
+     - ``5097d25``
+     - GDS, own checks and a partial sign-off run
+     - setup met
+     - 0.0
+     - -1.1 (FF, 11 endpoints)
+     - 0
+     - 0 (detailed router)
+     - 19,406.9
 
 The per-lane skew report that chip integration receives is
+``closure-first-lane-skew.rst`` for run ``closure-first``,
 ``route-third-lane-skew.rst`` for runs ``route-third`` and ``clean-rebuild``
 (both runs give the same report),
 ``route-second-lane-skew.rst`` for run ``route-second`` and
