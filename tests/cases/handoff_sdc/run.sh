@@ -60,7 +60,7 @@ rows() {
 expect "the check fails with exit $result" "[ $result -ne 0 ] && grep -q '^handoff_sdc_check: FAIL' '$out/check.log'"
 # Each slack is printed to 0.001 ps, so their difference may read 0.999 or 1.001
 expect "the fabric input setup slack alone fails, 1 ps worse" \
-  "rows FAIL | awk 'END { exit !(NR == 1) } { if (\$1 != \"fabric_inputs\" || \$2 != \"setup\" || \$3 > -0.998 || \$3 < -1.002) exit 1 }'"
+  "rows FAIL | awk '\$1 != \"fabric_inputs\" || \$2 != \"setup\" || \$3 > -0.998 || \$3 < -1.002 { wrong = 1 } END { exit wrong || NR != 1 }'"
 expect "every other group and check passes" "[ \$(rows pass | wc -l) -eq 29 ]"
 
 echo "hand-off SDC case: $passed passed, $failed failed"
