@@ -54,7 +54,7 @@ puts "ECO route: $held nets held as special wiring, [dict size $changed] to rout
 # over full tracks.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 global_route -verbose
-detailed_route -output_drc $build_dir/6_5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/6_5_eco.drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
 # Write the changed nets' shapes for the ECO database
 set handle [open $build_dir/6_5_eco.wires w]

@@ -1,6 +1,6 @@
 # Fill and final views
 source flow/common.tcl
-read_db $build_dir/6_4_route.odb
+read_db $build_dir/6_5_eco.odb
 
 # Fill the rows, decap first
 set fill_cells {}

@@ -95,19 +95,19 @@ detail_route: global_route
 	  --outputs $(FLOW_BUILD)/6_4_route.odb \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
-# Timing ECO on the routed database. It reroutes only the nets it changes, but the router's first iteration
-# still visits every tile of the core: with 855 nets to reroute it reached 26 GB a tenth of the way through,
-# as the first iteration of a full detailed route does. It is left out of the chain for now.
+# Timing ECO on the routed database, the last repair of the flow. It reroutes only the nets that it changes,
+# in a session that holds every other net as special wiring.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
 	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) \
-	    constraints/func.sdc constraints/shift.sdc \
+	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
 	  -- $(OPENROAD) flow/eco.tcl
+	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_5_eco REPORTED_WIRES=extracted
 
-final: detail_route
+final: eco
 	@$(STAGE) final $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/final.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON) \
 	  --outputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 
