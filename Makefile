@@ -97,6 +97,11 @@ area-report-cases: final
 scan-shift: final
 	python3 scripts/scan_shift.py --netlist $(FLOW_BUILD)/6_final.v --order $(FLOW_BUILD)/scan_chains.order --build build/scan-shift
 
+# Count the vias of a hand-written DEF as the GDS stream check does
+.PHONY: stream-gds-case
+stream-gds-case:
+	bash tests/cases/stream_gds/run.sh
+
 # Show that the scan shift simulation fails on broken chains
 scan-shift-case: final
 	bash tests/cases/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.order build/scan-shift-case
@@ -104,7 +109,7 @@ scan-shift-case: final
 # Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
 # The measurements are run one by one, since a failing one would stop make before the rest of physical-reports.
 OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
-OWN_CASES = report-cases scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
+OWN_CASES = report-cases stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
 signoff: final gds views
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_CASES); do \

@@ -9,9 +9,10 @@ import time
 
 import klayout.db as db
 
-# A via placed in the wiring: its name after a point, an optional orientation, and the size of a via array
-PLACED_VIA = re.compile(r"\)\s+(?:MASK\s+\d+\s+)?([^\s()]+)(?:\s+(?:N|S|E|W|FN|FS|FE|FW)\b)?(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
-WIRING_WORDS = {"NEW", "+", ";", "RECT", "VIRTUAL", "MASK"}
+# Words of the wiring that follow a point but name no via, and the orientations a via may take
+WIRING_WORDS = {"RECT", "VIRTUAL"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+TOKEN = re.compile(r"[()]|[^\s()]+")
 started = time.time()
 
 
@@ -50,10 +51,30 @@ def count_def_vias(text, spans):
     for name in ("NETS", "SPECIALNETS"):
         if name not in spans:
             continue
-        for match in PLACED_VIA.finditer(text, *spans[name]):
-            via, columns, rows = match.groups()
-            if via not in WIRING_WORDS:
-                counts[via] += int(columns) * int(rows) if columns else 1
+        tokens = TOKEN.findall(text, *spans[name])
+
+        # Take every via after a point, and every via that follows another at the same point
+        after_point = False
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            index += 1
+            if token == ")":
+                after_point = True
+            elif token in ("(", "NEW", "+", ";") or token in WIRING_WORDS:
+                after_point = False
+            elif after_point and token == "MASK":
+                index += 1
+            elif after_point:
+                placed = 1
+                if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                    index += 1
+                if index + 3 < len(tokens) and tokens[index] == "DO" and tokens[index + 2] == "BY":
+                    placed = int(tokens[index + 1]) * int(tokens[index + 3])
+                    index += 4
+                    if index < len(tokens) and tokens[index] == "STEP":
+                        index += 3
+                counts[token] += placed
     for match in section_matches(r"\+\s+VIA\s+(\S+)", text, spans, "PINS"):
         counts[match.group(1)] += 1
     return counts
