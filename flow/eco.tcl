@@ -63,11 +63,18 @@ proc read_extracted {spef} {
   }
 }
 
+# Extract a routed database in a session of its own. Extraction rewrites the wire of every net in the
+# database it runs in, and saved after it, a database gave the DEF writer segments a few nanometres long,
+# which the GDS stream dropped on 22 nets.
+proc extract_routed {db spef} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+}
+
 # Time on the extracted wires. They reach the timing corners only through a SPEF: extract_parasitics alone
 # leaves the slow and fast corners without wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_4_route.spef
+extract_routed $build_dir/6_4_route.odb $build_dir/6_4_route.spef
 read_extracted $build_dir/6_4_route.spef
 read_repair_constraints
 report_slacks "routed"
@@ -245,11 +252,10 @@ if {$unrouted > 0 || $violations > 0 || $antenna_nets > 0} {
   error "ECO: the rerouted database is not clean"
 }
 
-# Time the routed result on its extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_5_eco.spef
-read_extracted $build_dir/6_5_eco.spef
-report_slacks "after the ECO"
-
 global_connect
 save_stage 6_5_eco
+
+# Time the saved result on its extracted wires
+extract_routed $build_dir/6_5_eco.odb $build_dir/6_5_eco.spef
+read_extracted $build_dir/6_5_eco.spef
+report_slacks "after the ECO"

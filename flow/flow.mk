@@ -99,7 +99,7 @@ detail_route: global_route
 # in a session that holds every other net as special wiring.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_pins.tcl $(FLOW_COMMON) \
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
 	  -- $(OPENROAD) flow/eco.tcl

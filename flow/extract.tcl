@@ -1,0 +1,10 @@
+# Parasitic extraction of a routed database
+source flow/common.tcl
+read_db $::env(EXTRACT_DB)
+
+# Take the kit's layer and via resistances
+set_parasitics
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
