@@ -26,12 +26,15 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
      - the clock trees with the macro branches, the transmit lane branches
        and the clock pin mending; the reorder of the scan chains by clock
        leaf and the repair after the tree; hold repair in shift mode
-   * - ``make global_route``, ``detail_route``, ``final``
-     - global routing with the hold, slew, clock pin and setup repairs,
-       detailed routing, and the final database with its SPEF
+   * - ``make global_route``, ``detail_route``
+     - global routing with the hold, slew, clock pin and setup repairs, and
+       detailed routing
    * - ``make eco``
-     - the timing ECO on the routed database, which routes only its changed
-       nets; it is not in the chain yet
+     - the last repair, on the extracted wires of the routed database: a tie
+       cell for each tie load, clock pin mending, slew, setup and hold, with
+       only the changed nets rerouted
+   * - ``make final``
+     - fill, and the final database with its netlist, DEF and SPEF
    * - ``make gds``, ``make views``
      - the GDS, and the hand-off netlists, abstract, SPEF, Liberty at SS and
        FF, and the stand-alone constraints of both modes
@@ -54,6 +57,31 @@ Detailed routing peaks at about 43 GB on 8 threads, so run nothing else large
 beside it on a 48 GB machine. ``make signoff`` from a clean checkout took 5
 hours 9 minutes on 8 threads in run ``clean-rebuild``, 2 hours 50 minutes of
 it in detailed routing and 73 minutes in ``signoff run``.
+
+The ECO stage
+-------------
+
+``make eco`` is the last repair of the flow. It reads the routed database,
+extracts it in a session of its own and reads the SPEF into the slow and the
+fast corner one by one, since a SPEF read once into a session of both
+corners left the fast corner's hold 1.5 ps off sign-off's. It then gives
+every tie load a tie cell of its own, mends clock pins over 50 ps at SS, and
+repairs slew, setup, and hold at FF with a 5 ps margin. New and resized cells
+are legalized with every other cell locked.
+
+Only the nets whose cells moved or changed, or whose pins changed, are
+routed again. The stage writes a DEF and routes those nets in a second
+session that holds every other net as special wiring, so the router sees
+only the changed nets. A held wire cannot give way, so when violations
+remain, the held nets that the router's report names are freed and the
+round runs again, three rounds at most. The routed shapes are then copied
+back into the database, and the stage fails on any unrouted net, routing
+violation or antenna violation.
+
+Extraction rewrites the wire of every net in the database it runs in. A
+database saved after it gave the DEF writer segments a few nanometres long,
+which the GDS stream dropped, so every extraction of the stage runs in a
+session of its own.
 
 Checks of the project's own
 ---------------------------
