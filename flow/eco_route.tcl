@@ -32,7 +32,38 @@ proc wire_shapes {wire} {
       }
     }
   }
-  return $shapes
+  return [concat $shapes [wire_patches $wire]]
+}
+
+# Return a wire's patches as boxes. The path iterator leaves them out, so their offsets are read from the
+# raw wire data (opcode 0x0e and three operands) and placed at the point and on the layer where the
+# decoder meets each of them (opcode 8).
+proc wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 0x0e} {
+      lappend offsets [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
+    }
+  }
+  if {![llength $offsets]} {
+    return {}
+  }
+
+  # Place each patch at the decoder's point and layer
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode != 8} continue
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets [llength $patches]] x1 y1 x2 y2
+    lappend patches [list box [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "ECO route: [llength $offsets] patches in the wire data of [[$wire getNet] getName], [llength $patches] decoded"
+  }
+  return $patches
 }
 
 # Hold every unchanged net as special wiring. The router then takes its shapes as fixed, and global and
