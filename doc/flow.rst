@@ -56,7 +56,8 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
 Detailed routing peaks at about 43 GB on 8 threads, so run nothing else large
 beside it on a 48 GB machine. ``make signoff`` from a clean checkout took 5
 hours 9 minutes on 8 threads in run ``clean-rebuild``, 2 hours 50 minutes of
-it in detailed routing and 73 minutes in ``signoff run``.
+it in detailed routing and 73 minutes in ``signoff run``. The ECO stage adds
+about 18 minutes and 10 GB (run ``closure-second``).
 
 The ECO stage
 -------------
@@ -146,11 +147,19 @@ Known weaknesses
 ----------------
 
 * The ``core_clk`` tree misses its insertion target at SS, and its skew too.
-  The tree builder pads every clock gate branch up to the slowest one and
-  then pads the register root to match (run ``closure-first``).
-* The ECO stage is not in the chain and has not run whole. Holding the
-  untouched nets as special wiring routed a small change in 110 s, but a
-  repair of 855 nets still took 12.6 GB and over 20 minutes.
+  The clock gate branches are slow, and the tree builder pads the register
+  root to match them (runs ``closure-second`` and ``cts-gate-split``).
+* Tie cells get their own tie for each load only in the ECO stage, on the
+  routed database, which costs about 230 rerouted nets. The repair belongs
+  before placement, and moves there with the next pass that lays out the
+  design again.
+* The ECO stage splices the router's shapes back one path a shape, so a
+  rerouted net's wire is not encoded as the router wrote it. The stage's own
+  checks and the sign-off decks read the result, but no check compares the
+  two encodings.
+* Global routing repairs hold with both corners in one session on the
+  estimated wires, where the align paths read 16 ps better than in a session
+  of the fast corner alone; the ECO stage then repairs what is left.
 * The global routes read the long data nets into the transmit banks up to 34
   ps better for hold than the extracted wires (run ``route-third``).
 * The flow's own shift sessions resolve the port budgets with ``scan_en``

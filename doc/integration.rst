@@ -7,21 +7,21 @@ side faces east. These notes give what you need to place, supply, clock,
 reset, time and test it. The ports and registers are specified in the
 interface specification, and the design in the specification.
 
-Every figure below comes from the routed layout of run ``route-third``
-unless another run is named. Figures marked *(estimate)* rest on the
-typical-only SRAM timing models or on the abstract macro views, which give
-the macros' timing, power and clock pins. The outline has since been frozen
-at a die of 257.256 by 333.18 um (specification, section Floorplan), so the
-next routed pass moves the pin spans and the straps with its core. Take the
-positions from the abstract of the pass that you integrate.
+Every figure below comes from the routed layout of run ``closure-second``
+unless another run is named. That run is laid out in the frozen outline of
+the specification (section Floorplan). Figures marked *(estimate)* rest on
+the typical-only SRAM timing models or on the abstract macro views, which
+give the macros' timing, power and clock pins. Take the positions from the
+abstract of the pass that you integrate.
 
 Outline and pins
 ----------------
 
-The die of run ``route-third`` is 258.228 um east-west by 334.53 um
-north-south, with the core 2.16 um inside it on every side. Coordinates are
-in um from the south-west corner of the die. Every signal pin is an M4
-rectangle of 0.144 by 0.024 um on the die edge, on an M4 track.
+The die of run ``closure-second`` is 257.256 um east-west by 333.18 um
+north-south. The core is 252.936 by 328.86 um, 2.16 um inside the die on
+every side. Coordinates are in um from the south-west corner of the die.
+Every signal pin is an M4 rectangle of 0.144 by 0.024 um on the die edge, on
+an M4 track.
 
 The west edge holds the fabric streams, the credits, the status outputs, the
 clock, reset and test ports, from north to south at a pitch of 0.24 um,
@@ -35,46 +35,46 @@ with ``core_clk`` at the center of the logic band.
      - y (um)
    * - ``s_tx_tvalid``, ``s_tx_tready``, ``s_tx_tlast``
      - 3
-     - 206.364 to 205.884
+     - 205.692 to 205.212
    * - ``s_tx_tdest[0]`` to ``[5]``
      - 6
-     - 205.644 to 204.444
+     - 204.972 to 203.772
    * - ``s_tx_tkeep[0]`` to ``[15]``
      - 16
-     - 204.204 to 200.604
+     - 203.532 to 199.932
    * - ``s_tx_tdata[0]`` to ``[127]``
      - 128
-     - 200.364 to 169.884
+     - 199.692 to 169.212
    * - ``tx_credit_valid``, ``tx_credit_channel[0]`` to ``[5]``
      - 7
-     - 169.644 to 168.204
+     - 168.972 to 167.532
    * - ``link_up``, ``link_error``, ``rst_n``
      - 3
-     - 167.964 to 167.484
+     - 167.292 to 166.812
    * - ``core_clk``
      - 1
-     - 167.244
+     - 166.572
    * - ``scan_clk``, ``test_mode``, ``scan_en``
      - 3
-     - 167.004 to 166.524
+     - 166.332 to 165.852
    * - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
      - 16
-     - 166.284 to 162.684
+     - 165.612 to 162.012
    * - ``rx_credit_valid``, ``rx_credit_channel[0]`` to ``[5]``
      - 7
-     - 162.444 to 161.004
+     - 161.772 to 160.332
    * - ``m_rx_tvalid``, ``m_rx_tready``, ``m_rx_tlast``, ``m_rx_tuser``
      - 4
-     - 160.764 to 160.044
+     - 160.092 to 159.372
    * - ``m_rx_tdest[0]`` to ``[5]``
      - 6
-     - 159.804 to 158.604
+     - 159.132 to 157.932
    * - ``m_rx_tkeep[0]`` to ``[15]``
      - 16
-     - 158.364 to 154.764
+     - 157.692 to 154.092
    * - ``m_rx_tdata[0]`` to ``[127]``
      - 128
-     - 154.524 to 124.044
+     - 153.852 to 123.372
 
 The east edge holds the eight PHY lanes in lane order, lane 0 northmost, at
 a pitch of 0.288 um. Each lane's 32 pins are contiguous, its 16 transmit bits
@@ -90,34 +90,34 @@ group.
      - y (um)
    * - ``tx_lane0_data``, ``rx_lane0_data``
      - a
-     - 204.828 to 195.900
+     - 204.156 to 195.228
    * - ``tx_lane1_data``, ``rx_lane1_data``
      - a
-     - 195.612 to 186.684
+     - 194.940 to 186.012
    * - ``tx_clk_a``, ``rx_clk_a``, ``rx_rst_a_n``
      - a
-     - 186.396, 186.108, 185.820
+     - 185.724, 185.436, 185.148
    * - ``tx_lane2_data``, ``rx_lane2_data``
      - a
-     - 185.532 to 176.604
+     - 184.860 to 175.932
    * - ``tx_lane3_data``, ``rx_lane3_data``
      - a
-     - 176.316 to 167.388
+     - 175.644 to 166.716
    * - ``tx_lane4_data``, ``rx_lane4_data``
      - b
-     - 167.100 to 158.172
+     - 166.428 to 157.500
    * - ``tx_lane5_data``, ``rx_lane5_data``
      - b
-     - 157.884 to 148.956
+     - 157.212 to 148.284
    * - ``tx_clk_b``, ``rx_clk_b``, ``rx_rst_b_n``
      - b
-     - 148.668, 148.380, 148.092
+     - 147.996, 147.708, 147.420
    * - ``tx_lane6_data``, ``rx_lane6_data``
      - b
-     - 147.804 to 138.876
+     - 147.132 to 138.204
    * - ``tx_lane7_data``, ``rx_lane7_data``
      - b
-     - 138.588 to 129.660
+     - 137.916 to 128.988
 
 The block holds the spread across each lane's 16 bits within 50 ps at its
 own pins, at SS and FF. The spread of your wiring between the pins and the
@@ -128,7 +128,7 @@ Routing over the block
 
 The block routes signals on M1 to M7. Your bus may use the M7 bands that the
 block leaves open, 10 um wide every 30 um from x = 0, over the whole height
-of the block. On the die of run ``route-third`` these are the nine bands
+of the block. On the die of run ``closure-second`` these are the nine bands
 from x = 0, 30, 60, 90, 120, 150, 180, 210 and 240 um, each 10 um wide. The
 abstract ``ilkn_bridge.lef`` has no M7 pin or obstruction inside them, and
 the views stage refuses to write one that has. Everything of M7 outside the
@@ -154,15 +154,16 @@ horizontal straps, M1 and M2 rails, and an M5 grid over each macro.
      - 21.728 to 22.272, then every 30 um up to 231.728 to 232.272
 
 Feed every strap from your M8. The block's static IR drop in run
-``route-third`` is 2.24% on VDD and 1.75% on VSS *(estimate)*, against the
+``closure-second`` is 1.99% on VDD, its worst rail *(estimate)*, against the
 3% per rail that the specification gives the block, at the workload's power
-of 226.8 mW *(estimate)*. Both rest on the macro power that the abstract
-views take, 6 mW for each ``fakeram_256x128`` and 3 mW for each
-``fakeregfile_128x64``. The sign-off configuration names no feed points, so
-that run fed each rail over the whole length of its M7 straps. Feed points
-further apart than that raise the block's own drop. Your grid's drop, from
-the supply down to the straps, adds to the block's. If the chiplet holds 3%
-per rail in all, 0.76% of VDD and 1.25% of VSS remain for your grid and the package.
+of 225.6 mW *(estimate)*. The power includes 165.8 mW in the macros: their
+typical-only Liberty power plus the 6 mW for each ``fakeram_256x128`` and 3
+mW for each ``fakeregfile_128x64`` that the specification adds for their
+arrays. The sign-off configuration names no feed points, so the run fed
+each rail over the whole length of its M7 straps. Feed points further apart
+than that raise the block's own drop. Your grid's drop, from the supply down
+to the straps, adds to the block's. If the chiplet holds 3% per rail in all,
+about 1% of each rail remains for your grid and the package.
 
 Clocks
 ------
@@ -198,19 +199,21 @@ The data of a group changes within 70 ps of that falling edge at the pins.
 With a 50% duty cycle on ``core_clk`` it is stable from 70 ps after one
 falling edge to 70 ps before the next, with the rising edge of ``tx_clk`` in
 the middle. At the block's pins the data
-changed from 35.4 ps before to 13.3 ps after the falling edge at SS, and from
-13.3 ps before to 8.6 ps after it at FF (run ``route-third``, per-lane skew
-report).
+changed from 34.1 ps before to 9.3 ps after the falling edge at SS, and from
+12.4 ps before to 6.2 ps after it at FF (run ``closure-second``, per-lane
+skew report).
 
 Receive data must be valid from 180 ps before to 180 ps after its group's
 ``rx_clk`` rising edge at the block's pins. The block captures it on that
 edge in a column of flops beside the pins.
 
-The latest ``core_clk`` register arrival is 415.2 ps after the pin at SS and
-284.0 ps at FF, and the register arrivals spread over 85.2 ps at SS and 64.6
-ps at FF (run ``route-third``, clock tree report). The specification's
-targets are 350 ps and 80 ps, which SS misses. The Liberty views carry these
-latencies in their arcs, so balance your clock tree to them.
+The latest ``core_clk`` register arrival is 414.6 ps after the pin at SS and
+278.5 ps at FF (run ``closure-second``, clock tree report). The arrivals at
+the registers and the macros' clock pins spread over 102.7 ps at SS and 68.5
+ps at FF *(estimate)*, from the clock pin of the receive link RAM to the
+latest register. The specification's targets are 350 ps and 80 ps, which SS
+misses. The Liberty views carry these latencies in their arcs, so balance
+your clock tree to them.
 
 Port budgets
 ------------
@@ -270,8 +273,8 @@ A budget from the mean arrival counts from the register whose clock arrival
 lies nearest the mean of all the registers of that clock. The hand-off SDC
 gives it as plain input and output delays. Each budget is moved by that
 register's late arrival for ``-max`` and by its early arrival for ``-min``,
-which differ between the corners. On the layout of run ``route-third`` the
-arrivals are these.
+which differ between the corners. On the layout of run ``closure-second``
+the arrivals are these.
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +285,28 @@ arrivals are these.
      - FF early (ps)
      - FF late (ps)
    * - ``core_clk``
-     - 322.365
-     - 374.893
-     - 220.112
-     - 253.218
+     - 316.981
+     - 367.771
+     - 216.103
+     - 248.798
    * - ``rx_clk_a``
-     - 208.755
-     - 244.736
-     - 139.477
-     - 161.979
+     - 206.033
+     - 241.928
+     - 137.740
+     - 159.999
    * - ``rx_clk_b``
-     - 191.663
-     - 225.210
-     - 126.334
-     - 147.005
+     - 191.737
+     - 225.636
+     - 126.516
+     - 147.256
    * - ``scan_clk`` (shift)
-     - 389.334
-     - 451.501
-     - 248.307
-     - 285.276
+     - 385.812
+     - 448.057
+     - 245.031
+     - 282.529
 
-So at SS a fabric input has ``-max 774.893`` and ``-min 322.365`` against
-``core_clk``, and a fabric output ``-max -14.893`` and ``-min -322.365``.
+So at SS a fabric input has ``-max 767.771`` and ``-min 316.981`` against
+``core_clk``, and a fabric output ``-max -7.771`` and ``-min -316.981``.
 
 PHY
 ---
@@ -361,7 +364,7 @@ and opens every clock gate. Hold both low in functional use.
 
    * - Chain
      - Functional clock
-     - Flops (run ``route-third``)
+     - Flops (run ``closure-second``)
    * - 0 to 5
      - ``core_clk``
      - 3,317 each
@@ -372,7 +375,8 @@ and opens every clock gate. Hold both low in functional use.
      - ``rx_clk_b``
      - 1,230
 
-The chains are stitched by location after placement. The ASAP7 scan flop
+The chains are stitched by location after placement, and each is reordered
+by clock leaf once the clock tree is built. The ASAP7 scan flop
 has only an inverting output, and each chain inverts once at every flop. So
 chains 0 to 5 return their scan input inverted after 3,317 shift cycles, and
 chains 6 and 7 return it as it went in after 1,230. Reset synchronizers are
@@ -436,5 +440,5 @@ sessions with only the Liberty views, the netlist and the SPEF, and compares
 the worst setup and hold slack of every port group with a flow session that
 reads the sign-off constraints on the same layout, in both modes at SS and
 FF. It fails on any difference above 0.5 ps. On the layout of run
-``route-third`` all 120 comparisons agreed, the largest difference being
+``closure-second`` all 120 comparisons agreed, the largest difference being
 0.001 ps.

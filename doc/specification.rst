@@ -818,6 +818,13 @@ match, so the latest gated path itself carries four of them. Taking them out
 of a built tree left the ungated registers at 316 to 349 ps but raised the
 skew to 103 ps, since they also served as repeaters on the trunk and leaves.
 The tree does not meet this budget yet; signoff/pending gives the figures.
+The gated branches cause the miss. On the placement estimates the latest
+gated register sits behind six levels of clock gate tree and three levels
+behind its gate, 347 ps below the trunk, where the ungated registers need
+about 200 ps. With the delay buffers turned off the latest register reads
+480.9 ps. Splitting each gate into copies of at most 16 registers, each
+driving its registers directly, took the estimate to 384.5 ps at SS and
+passed at FF (run ``cts-gate-split``), but that tree has not been routed.
 
 Each ``rx_clk`` is built as a balanced tree over its group's capture and FIFO
 write flops. The capture flops stand in a column beside their pins.
