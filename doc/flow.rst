@@ -154,9 +154,13 @@ Known weaknesses
   before placement, and moves there with the next pass that lays out the
   design again.
 * The ECO stage splices the router's shapes back one path a shape, so a
-  rerouted net's wire is not encoded as the router wrote it. The stage's own
-  checks and the sign-off decks read the result, but no check compares the
-  two encodings.
+  rerouted net's wire is not encoded as the router wrote it. The wire path
+  iterator leaves patches out, which cost the closing run of run
+  ``closure-second`` 225 routing markers; they are now read from the raw
+  wire data.
+* The ECO router holds the neighbours of rerouted nets as special wiring
+  and does not judge corner spacing against them: 13 corner markers and one
+  deck marker remain on the mended layout (run ``closure-second``).
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.

@@ -97,8 +97,27 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (detailed router)
      - 19,406.9
+   * - ``closure-second``
+     - ``b59df6c``
+     - ``make signoff`` from a clean checkout, ECO stage in the chain
+     - +9.4 (setup met)
+     - 0.0
+     - +3.6 (SS; +4.1 at FF)
+     - 0
+     - 0 (ECO router); drc and routing checks fail on the dropped patches
+     - 19,424.6
+   * - ``cts-gate-split``
+     - ``b59df6c``
+     - clock tree trials, placement estimates
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
 
 The per-lane skew report that chip integration receives is
+``closure-second-lane-skew.rst`` for run ``closure-second``,
 ``closure-first-lane-skew.rst`` for run ``closure-first``,
 ``route-third-lane-skew.rst`` for runs ``route-third`` and ``clean-rebuild``
 (both runs give the same report),

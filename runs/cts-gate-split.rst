@@ -1,5 +1,5 @@
 Run cts-gate-split: a fourth clock tree, with the clock gates split
-==================================================================
+===================================================================
 
 Five trials of the clock tree stage on the placed database of run
 ``closure-second`` (the same as that of run ``closure-first``), each a copy
