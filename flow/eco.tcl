@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 source flow/common.tcl
 source flow/clock_pins.tcl
+source flow/extraction.tcl
+source flow/eco_wires.tcl
 read_db $build_dir/6_4_route.odb
 read_timing_views {slow fast}
 set_parasitics
@@ -61,15 +63,6 @@ proc read_extracted {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-}
-
-# Extract a routed database in a session of its own. Extraction rewrites the wire of every net in the
-# database it runs in, and saved after it, a database gave the DEF writer segments a few nanometres long,
-# which the GDS stream dropped on 22 nets.
-proc extract_routed {db spef} {
-  set ::env(EXTRACT_DB) $db
-  set ::env(EXTRACT_SPEF) $spef
-  exec [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 }
 
 # Time on the extracted wires. They reach the timing corners only through a SPEF: extract_parasitics alone
@@ -136,8 +129,47 @@ proc destroy_wires {nets} {
 destroy_wires $touched
 puts "ECO: [dict size $touched] nets on moved, resized or new cells"
 
-# Return the held nets that the router's violation report names
-proc nets_in_violations {report touched} {
+# Rebuild each routed net's wire from the shapes that the routing session wrote. Return the session's
+# violation count.
+proc splice_wires {file} {
+  set net NULL
+  set spliced 0
+  set records {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    switch [lindex $line 0] {
+      violations {
+        set violations [lindex $line 1]
+      }
+      net {
+        if {$net ne "NULL"} {
+          rebuild_wire $net $records
+        }
+        set net [[block] findNet [lindex $line 1]]
+        set records {}
+        incr spliced
+      }
+      default {
+        lappend records $line
+      }
+    }
+  }
+  if {$net ne "NULL"} {
+    rebuild_wire $net $records
+  }
+  close $handle
+  puts "ECO: wires of $spliced nets spliced into the database"
+  return $violations
+}
+
+proc write_names {file names} {
+  set handle [open $file w]
+  puts $handle [join [dict keys $names] \n]
+  close $handle
+}
+
+# Return every ordinary net that a router rule report names
+proc nets_in_report {report} {
   set nets {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
@@ -150,7 +182,7 @@ proc nets_in_violations {report touched} {
       if {$net eq "NULL"} {
         set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
       }
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
@@ -159,90 +191,130 @@ proc nets_in_violations {report touched} {
   return $nets
 }
 
-# Route the changed nets in a session of its own that holds every other net as special wiring. Here the
-# detailed router would load every routed net into the workers of every tile, so that even a small ECO cost
-# as much as the first iteration of a full route. A held wire cannot give way, so where violations remain,
-# the held nets that they name are destroyed as well and the round is run again.
-for {set round 1} {$round <= 3} {incr round} {
-  write_def $build_dir/6_5_eco.patched.def
-  set handle [open $build_dir/6_5_eco.nets w]
-  puts $handle [join [dict keys $touched] \n]
-  close $handle
-  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round < 3 ? 20 : 64}]
-  puts "ECO: routing round $round, [dict size $touched] nets"
-  exec [info nameofexecutable] -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr
-
-  set handle [open $build_dir/6_5_eco.wires]
-  set violations [lindex [gets $handle] 1]
-  close $handle
-  if {$violations == 0} break
-  set freed [nets_in_violations $build_dir/6_5_eco.drc.rpt $touched]
-  puts "ECO: round $round left $violations violations, which name [dict size $freed] held nets"
-  if {[dict size $freed] == 0} break
-  destroy_wires $freed
-  set touched [dict merge $touched $freed]
-}
-
-# Rebuild each changed net's wire from the routed shapes, one path a shape. A box as wide as its layer's wire
-# becomes a segment with the default extension, any other box a patch.
-set tech [[ord::get_db] getTech]
-set encoder [odb::dbWireEncoder]
-set net NULL
-set handle [open $build_dir/6_5_eco.wires]
-while {[gets $handle line] >= 0} {
-  switch [lindex $line 0] {
-    violations {
-      set violations [lindex $line 1]
-    }
-    net {
-      if {$net ne "NULL"} {
-        $encoder end
-      }
-      set net [[block] findNet [lindex $line 1]]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $encoder begin [odb::dbWire_create $net]
-    }
-    via {
-      lassign $line - via_name x y
-      set tech_via [$tech findVia $via_name]
-      if {$tech_via ne "NULL"} {
-        $encoder newPath [$tech_via getBottomLayer] ROUTED
-        $encoder addPoint $x $y
-        $encoder addTechVia $tech_via
+# Return boxes that cover the shapes of the given nets, grown by a micron: runs of up to five 8 um squares
+# of a grid along each row, so that the rule checker takes each box in a few seconds
+proc wire_boxes {nets} {
+  set unit [[block] getDbUnitsPerMicron]
+  set grow $unit
+  set step [expr {8 * $unit}]
+  set squares {}
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "box"} {
+        lassign $shape - - x1 y1 x2 y2
       } else {
-        set via [[block] findVia $via_name]
-        if {$via eq "NULL"} {
-          error "ECO: via $via_name of net [$net getName] is not in the database"
+        lassign $shape - - x1 y1
+        lassign $shape - - x2 y2
+      }
+      for {set x [expr {($x1 - $grow) / $step}]} {$x <= ($x2 + $grow) / $step} {incr x} {
+        for {set y [expr {($y1 - $grow) / $step}]} {$y <= ($y2 + $grow) / $step} {incr y} {
+          dict set squares $y $x 1
         }
-        $encoder newPath [$via getBottomLayer] ROUTED
-        $encoder addPoint $x $y
-        $encoder addVia $via
-      }
-    }
-    box {
-      lassign $line - layer_name x1 y1 x2 y2
-      set layer [$tech findLayer $layer_name]
-      set half [expr {[$layer getWidth] / 2}]
-      $encoder newPath $layer ROUTED
-      if {2 * $half == $y2 - $y1 && $x2 - $x1 > 2 * $half} {
-        $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
-        $encoder addPoint [expr {$x2 - $half}] [expr {$y1 + $half}]
-      } elseif {2 * $half == $x2 - $x1 && $y2 - $y1 > 2 * $half} {
-        $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
-        $encoder addPoint [expr {$x1 + $half}] [expr {$y2 - $half}]
-      } else {
-        $encoder addPoint $x1 $y1
-        $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
       }
     }
   }
+  set boxes {}
+  dict for {y row} $squares {
+    set columns [lsort -integer [dict keys $row]]
+    set start [lindex $columns 0]
+    set last $start
+    foreach x [concat [lrange $columns 1 end] end] {
+      if {$x ne "end" && $x == $last + 1 && $x - $start < 5} {
+        set last $x
+        continue
+      }
+      lappend boxes [list [expr {$start * $step}] [expr {$y * $step}] [expr {($last + 1) * $step}] [expr {($y + 1) * $step}]]
+      set start $x
+      set last $x
+    }
+  }
+  return $boxes
 }
-if {$net ne "NULL"} {
-  $encoder end
+
+# Check the boxes around the given nets with the router's rule checker, in four sessions side by side, and
+# return the corner spacing markers that name one of the nets, as the names of every ordinary net they name
+proc corner_markers {nets} {
+  global build_dir
+  set boxes [wire_boxes $nets]
+  write_db $build_dir/6_5_eco.check.odb
+  set sessions 4
+  set commands {}
+  for {set session 0} {$session < $sessions} {incr session} {
+    set handle [open $build_dir/6_5_eco.check$session.boxes w]
+    for {set index $session} {$index < [llength $boxes]} {incr index $sessions} {
+      puts $handle [lindex $boxes $index]
+    }
+    close $handle
+    lappend commands "ECO_CHECK_DB=$build_dir/6_5_eco.check.odb ECO_CHECK_BOXES=$build_dir/6_5_eco.check$session.boxes\
+      ECO_CHECK_REPORT=$build_dir/6_5_eco.check$session.rpt [info nameofexecutable] -no_init -exit flow/eco_check.tcl\
+      > $build_dir/6_5_eco.check$session.log 2>&1 &"
+  }
+  puts "ECO: checking [llength $boxes] boxes around [dict size $nets] nets in $sessions sessions"
+  exec bash -c "[join $commands \n]\nstatus=0; for job in \$(jobs -p); do wait \$job || status=1; done; exit \$status" >@ stdout 2>@ stderr
+  file delete $build_dir/6_5_eco.check.odb
+
+  # Keep the corner spacing markers that name a rerouted net
+  set markers 0
+  set named {}
+  for {set session 0} {$session < $sessions} {incr session} {
+    set handle [open $build_dir/6_5_eco.check$session.rpt]
+    set type ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {violation type: (.*)} $line - type]} continue
+      if {$type ne "Corner Spacing" || ![regexp {srcs:(.*)} $line - sources]} continue
+      set marker_nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regsub {^net:} $source {} name]} continue
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set marker_nets [$net getName] $net
+        }
+      }
+      if {[llength [dict filter $marker_nets script {name -} { dict exists $nets $name }]] == 0} continue
+      incr markers
+      set named [dict merge $named $marker_nets]
+    }
+    close $handle
+  }
+  puts "ECO: $markers corner spacing markers name a rerouted net, [dict size $named] nets in all"
+  return $named
 }
-close $handle
+
+# Route the changed nets in a session of its own that holds every other net as special wiring. Here the
+# detailed router would load every routed net into the workers of every tile, so that even a small ECO cost
+# as much as the first iteration of a full route. A held wire cannot give way, and the router does not judge
+# corner spacing against held wiring (13 markers in run closure-second). So after each round the rule
+# checker looks at the rerouted nets in the spliced database, and the nets named by its corner spacing
+# markers or by the router's violations are routed again with every other net held, three rounds at most.
+set rerouted $touched
+set routing $touched
+for {set round 1} {$round <= 3} {incr round} {
+  destroy_wires $routing
+  write_def $build_dir/6_5_eco.patched.def
+  write_names $build_dir/6_5_eco.nets $routing
+  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round < 3 ? 20 : 64}]
+  puts "ECO: routing round $round, [dict size $routing] nets"
+  exec [info nameofexecutable] -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+  set violations [splice_wires $build_dir/6_5_eco.wires]
+
+  # Route again the nets of the corner markers and of the violations
+  set routing [corner_markers $routing]
+  if {$violations > 0} {
+    set routing [dict merge $routing [nets_in_report $build_dir/6_5_eco.drc.rpt]]
+  }
+  puts "ECO: round $round left $violations routing violations, [dict size $routing] nets to route again"
+  if {[dict size $routing] == 0} break
+  set rerouted [dict merge $rerouted $routing]
+}
+puts "ECO: [dict size $rerouted] nets rerouted in $round rounds"
+if {[dict size $routing] > 0} {
+  puts "ECO: after $round rounds, [dict size $routing] nets still lie in corner spacing markers or violations"
+}
 
 # Check the routing
 set unrouted [llength [routable_nets_without_wires]]

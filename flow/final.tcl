@@ -1,5 +1,6 @@
 # Fill and final views
 source flow/common.tcl
+source flow/extraction.tcl
 read_db $build_dir/6_5_eco.odb
 
 # Fill the rows, decap first
@@ -17,6 +18,4 @@ check_placement -verbose
 save_stage 6_final
 write_verilog $build_dir/6_final.v
 write_def $build_dir/6_final.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_routed $build_dir/6_final.odb $build_dir/6_final.spef

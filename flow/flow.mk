@@ -99,7 +99,9 @@ detail_route: global_route
 # in a session that holds every other net as special wiring.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_pins.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl \
+	    flow/extract.tcl flow/extraction.tcl \
+	    flow/clock_pins.tcl $(FLOW_COMMON) \
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
 	  -- $(OPENROAD) flow/eco.tcl
@@ -107,7 +109,7 @@ eco: detail_route
 
 final: eco
 	@$(STAGE) final $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl flow/extract.tcl flow/extraction.tcl $(FLOW_COMMON) \
 	  --outputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 
@@ -174,7 +176,7 @@ views: views-model-slow views-model-fast views-sdc-func views-sdc-shift
 # Write the netlists, the abstract and the extracted parasitics
 views-physical: final
 	@$(STAGE) views $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) \
+	  --inputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views.tcl $(FLOW_COMMON) \
 	  --outputs $(addprefix $(VIEWS_DIR)/ilkn_bridge,.v .pwr.v .lef .spef) \
 	  -- $(OPENROAD) flow/views.tcl
 	@grep '^views:' $(FLOW_BUILD)/views.log

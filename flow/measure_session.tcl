@@ -1,5 +1,6 @@
 # Timing session of one corner for the project's own measurements
 source flow/common.tcl
+source flow/extraction.tcl
 set_thread_count [expr {[info exists ::env(MEASURE_THREADS)] ? $::env(MEASURE_THREADS) : 2}]
 
 set measure_db $::env(MEASURE_DB)
@@ -30,10 +31,8 @@ if {$measure_spef eq "placement"} {
 
     # Extract the routed wires where the flow has not written them yet
     puts "measure: extracting $measure_spef"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set partial $measure_spef.[pid]
-    write_spef $partial
+    extract_routed $measure_db $partial
     file rename -force $partial $measure_spef
   }
   read_spef $measure_spef

@@ -238,7 +238,7 @@ if {![info exists ::env(VIEWS_CORNER)]} {
     error "the abstract has $intrusions M7 shapes in the chiplet's bands"
   }
 
-  # Extract the parasitics with the kit's rules
+  # Hand off the final stage's parasitics, extracted in a session of their own
   set routed 0
   foreach net [[block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -246,15 +246,12 @@ if {![info exists ::env(VIEWS_CORNER)]} {
     }
   }
   if {$routed == 0} {
-    error "$stage.odb has no routed signal net, so there is nothing to extract"
+    error "$stage.odb has no routed signal net, so there is no parasitics view"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file delete -force $views_dir/$design.spef
-  write_spef $views_dir/$design.spef
-  if {![file exists $views_dir/$design.spef]} {
-    error "write_spef wrote no $design.spef"
+  if {![file exists $build_dir/$stage.spef]} {
+    error "no $stage.spef beside $stage.odb"
   }
+  file copy -force $build_dir/$stage.spef $views_dir/$design.spef
   set spef_nets [count_lines $views_dir/$design.spef {\*D_NET *}]
   puts "views: SPEF holds $spef_nets nets of $routed routed signal nets"
   if {$spef_nets < $routed} {
