@@ -233,8 +233,9 @@ proc wire_boxes {nets} {
   return $boxes
 }
 
-# Check the boxes around the given nets with the router's rule checker, in four sessions side by side, and
-# return the corner spacing markers that name one of the nets, as the names of every ordinary net they name
+# Check the boxes around the given nets with the router's rule checker, in four sessions side by side.
+# Return the nets of the corner spacing markers that name one of them, and each such marker's box grown by
+# 0.02 um on its layer.
 proc corner_markers {nets} {
   global build_dir
   set boxes [wire_boxes $nets]
@@ -256,7 +257,9 @@ proc corner_markers {nets} {
   file delete $build_dir/6_5_eco.check.odb
 
   # Keep the corner spacing markers that name a rerouted net
-  set markers 0
+  set unit [[block] getDbUnitsPerMicron]
+  set grow [expr {round(0.02 * $unit)}]
+  set markers {}
   set named {}
   for {set session 0} {$session < $sessions} {incr session} {
     set handle [open $build_dir/6_5_eco.check$session.rpt]
@@ -275,45 +278,60 @@ proc corner_markers {nets} {
           dict set marker_nets [$net getName] $net
         }
       }
-      if {[llength [dict filter $marker_nets script {name -} { dict exists $nets $name }]] == 0} continue
-      incr markers
-      set named [dict merge $named $marker_nets]
+      set ours [dict filter $marker_nets script {name -} { dict exists $nets $name }]
+      if {[dict size $ours] == 0} continue
+      set named [dict merge $named $ours]
+
+      # Read the marker's box from the next line
+      gets $handle line
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
+        error "ECO: cannot read the box of a corner spacing marker from: $line"
+      }
+      lappend markers [list $layer [expr {round($x1 * $unit) - $grow}] [expr {round($y1 * $unit) - $grow}] \
+        [expr {round($x2 * $unit) + $grow}] [expr {round($y2 * $unit) + $grow}]]
     }
     close $handle
   }
-  puts "ECO: $markers corner spacing markers name a rerouted net, [dict size $named] nets in all"
-  return $named
+  puts "ECO: [llength $markers] corner spacing markers name [dict size $named] rerouted nets"
+  return [list $named $markers]
 }
 
 # Route the changed nets in a session of its own that holds every other net as special wiring. Here the
 # detailed router would load every routed net into the workers of every tile, so that even a small ECO cost
 # as much as the first iteration of a full route. A held wire cannot give way, and the router does not judge
 # corner spacing against held wiring (13 markers in run closure-second). So after each round the rule
-# checker looks at the rerouted nets in the spliced database, and the nets named by its corner spacing
-# markers or by the router's violations are routed again with every other net held, three rounds at most.
+# checker looks at the rerouted nets in the spliced database. Each rerouted net that one of its corner
+# spacing markers names is routed again, with a routing blockage over every marker found so far, and so is
+# each held net that the router's own violations name; four rounds at most.
 set rerouted $touched
 set routing $touched
-for {set round 1} {$round <= 3} {incr round} {
+set blockages {}
+set eco_route_rounds 4
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   destroy_wires $routing
   write_def $build_dir/6_5_eco.patched.def
   write_names $build_dir/6_5_eco.nets $routing
-  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round < 3 ? 20 : 64}]
-  puts "ECO: routing round $round, [dict size $routing] nets"
+  set handle [open $build_dir/6_5_eco.blockages w]
+  puts $handle [join $blockages \n]
+  close $handle
+  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round < $eco_route_rounds ? 20 : 64}]
+  puts "ECO: routing round $round, [dict size $routing] nets, [llength $blockages] blockages"
   exec [info nameofexecutable] -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr
   set violations [splice_wires $build_dir/6_5_eco.wires]
 
   # Route again the nets of the corner markers and of the violations
-  set routing [corner_markers $routing]
+  lassign [corner_markers $routing] routing markers
+  lappend blockages {*}$markers
   if {$violations > 0} {
     set routing [dict merge $routing [nets_in_report $build_dir/6_5_eco.drc.rpt]]
   }
-  puts "ECO: round $round left $violations routing violations, [dict size $routing] nets to route again"
+  puts "ECO: round $round left $violations routing violations and [llength $markers] corner markers, [dict size $routing] nets to route again"
   if {[dict size $routing] == 0} break
   set rerouted [dict merge $rerouted $routing]
 }
-puts "ECO: [dict size $rerouted] nets rerouted in $round rounds"
+puts "ECO: [dict size $rerouted] nets rerouted in [expr {min($round, $eco_route_rounds)}] rounds"
 if {[dict size $routing] > 0} {
-  puts "ECO: after $round rounds, [dict size $routing] nets still lie in corner spacing markers or violations"
+  puts "ECO: after $eco_route_rounds rounds, [dict size $routing] nets still lie in corner spacing markers or violations"
 }
 
 # Check the routing

@@ -26,6 +26,17 @@ foreach net [[block] getNets] {
 }
 puts "ECO route: $held nets held as special wiring, [dict size $changed] to route"
 
+# Block the places of earlier rounds' corner spacing markers
+set tech [[ord::get_db] getTech]
+set handle [open $build_dir/6_5_eco.blockages]
+set blockages [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] {}]
+close $handle
+foreach blockage $blockages {
+  lassign $blockage layer x1 y1 x2 y2
+  odb::dbObstruction_create [block] [$tech findLayer $layer] $x1 $y1 $x2 $y2
+}
+puts "ECO route: [llength $blockages] routing blockages at earlier corner markers"
+
 # Route the changed nets. Global routing takes no capacity off for the held wires, so its guides may run
 # over full tracks.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
