@@ -78,11 +78,16 @@ database. A held wire cannot give way, and the router does not judge corner
 spacing between its own wires and held wiring, which left 13 corner markers
 in run ``closure-second``. So after each round the router's rule checker
 (``drt::check_drc``) looks at the boxes around the rerouted nets in a copy
-of the spliced database, four sessions side by side. The nets that its
-corner spacing markers name, together with any held nets that the router's
-own violations name, are routed again in the next round with every other
-net held, three rounds at most. The stage fails on any unrouted net, routing
-violation or antenna violation.
+of the spliced database, four sessions side by side. Each rerouted net that
+one of its corner spacing markers names is routed again in the next round,
+with a routing blockage over every marker found so far, and so is each held
+net that the router's own violations name. The blockages live only in the
+routing session. Without them, each reroute landed beside another held
+corner, and three rounds went from 13 to 11 to 8 markers. Where the router
+runs into a blockage, for example beside a pin, the blockage is dropped and
+both nets of its marker are routed again, so that the router judges them
+against each other. The stage runs five rounds at most and fails on any
+unrouted net, routing violation or antenna violation.
 
 The rule checker also reports markers that ``signoff`` does not, such as
 end-of-line keep-out markers beside cell pins, so the stage acts only on its

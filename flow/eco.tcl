@@ -235,7 +235,7 @@ proc wire_boxes {nets} {
 
 # Check the boxes around the given nets with the router's rule checker, in four sessions side by side.
 # Return the nets of the corner spacing markers that name one of them, and each such marker's box grown by
-# 0.02 um on its layer.
+# 0.02 um on its layer, with the names of the marker's nets.
 proc corner_markers {nets} {
   global build_dir
   set boxes [wire_boxes $nets]
@@ -288,12 +288,30 @@ proc corner_markers {nets} {
         error "ECO: cannot read the box of a corner spacing marker from: $line"
       }
       lappend markers [list $layer [expr {round($x1 * $unit) - $grow}] [expr {round($y1 * $unit) - $grow}] \
-        [expr {round($x2 * $unit) + $grow}] [expr {round($y2 * $unit) + $grow}]]
+        [expr {round($x2 * $unit) + $grow}] [expr {round($y2 * $unit) + $grow}] [dict keys $marker_nets]]
     }
     close $handle
   }
   puts "ECO: [llength $markers] corner spacing markers name [dict size $named] rerouted nets"
   return [list $named $markers]
+}
+
+# Return the boxes, in database units, of the router's violations against a routing blockage
+proc blockage_violations {report} {
+  set unit [[block] getDbUnitsPerMicron]
+  set boxes {}
+  set against 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {srcs:(.*)} $line - sources]} {
+      set against [string match *obstruction:* $sources]
+    } elseif {$against && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
+      lappend boxes [list $layer [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]]
+      set against 0
+    }
+  }
+  close $handle
+  return $boxes
 }
 
 # Route the changed nets in a session of its own that holds every other net as special wiring. Here the
@@ -302,11 +320,13 @@ proc corner_markers {nets} {
 # corner spacing against held wiring (13 markers in run closure-second). So after each round the rule
 # checker looks at the rerouted nets in the spliced database. Each rerouted net that one of its corner
 # spacing markers names is routed again, with a routing blockage over every marker found so far, and so is
-# each held net that the router's own violations name; four rounds at most.
+# each held net that the router's own violations name. Where the router runs into a blockage, the blockage
+# is dropped and both nets of its marker are routed again, which lets the router judge them against each
+# other. Five rounds at most.
 set rerouted $touched
 set routing $touched
 set blockages {}
-set eco_route_rounds 4
+set eco_route_rounds 5
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   destroy_wires $routing
   write_def $build_dir/6_5_eco.patched.def
@@ -324,6 +344,29 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   lappend blockages {*}$markers
   if {$violations > 0} {
     set routing [dict merge $routing [nets_in_report $build_dir/6_5_eco.drc.rpt]]
+
+    # Drop each blockage that a violation touches, and route both nets of its marker again without it
+    set touching [blockage_violations $build_dir/6_5_eco.drc.rpt]
+    set kept {}
+    foreach blockage $blockages {
+      lassign $blockage layer x1 y1 x2 y2 names
+      set hit 0
+      foreach box $touching {
+        lassign $box box_layer bx1 by1 bx2 by2
+        if {$box_layer eq $layer && $bx1 <= $x2 && $bx2 >= $x1 && $by1 <= $y2 && $by2 >= $y1} {
+          set hit 1
+        }
+      }
+      if {!$hit} {
+        lappend kept $blockage
+        continue
+      }
+      foreach name $names {
+        dict set routing $name [[block] findNet $name]
+      }
+    }
+    puts "ECO: [expr {[llength $blockages] - [llength $kept]}] blockages dropped where the router ran into them"
+    set blockages $kept
   }
   puts "ECO: round $round left $violations routing violations and [llength $markers] corner markers, [dict size $routing] nets to route again"
   if {[dict size $routing] == 0} break
