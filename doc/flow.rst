@@ -86,8 +86,9 @@ routing session. Without them, each reroute landed beside another held
 corner, and three rounds went from 13 to 11 to 8 markers. Where the router
 runs into a blockage, for example beside a pin, the blockage is dropped and
 both nets of its marker are routed again, so that the router judges them
-against each other. The stage runs five rounds at most and fails on any
-unrouted net, routing violation or antenna violation.
+against each other. Both nets are routed again too when a marker names a
+net that an earlier marker named. The stage runs six rounds at most and
+fails on any unrouted net, routing violation or antenna violation.
 
 The rule checker also reports markers that ``signoff`` does not, such as
 end-of-line keep-out markers beside cell pins, so the stage acts only on its

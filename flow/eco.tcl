@@ -322,11 +322,12 @@ proc blockage_violations {report} {
 # spacing markers names is routed again, with a routing blockage over every marker found so far, and so is
 # each held net that the router's own violations name. Where the router runs into a blockage, the blockage
 # is dropped and both nets of its marker are routed again, which lets the router judge them against each
-# other. Five rounds at most.
+# other, and so are both nets of a marker that names a net marked in an earlier round. Six rounds at most.
 set rerouted $touched
 set routing $touched
 set blockages {}
-set eco_route_rounds 5
+set marked {}
+set eco_route_rounds 6
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   destroy_wires $routing
   write_def $build_dir/6_5_eco.patched.def
@@ -339,8 +340,21 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   exec [info nameofexecutable] -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr
   set violations [splice_wires $build_dir/6_5_eco.wires]
 
-  # Route again the nets of the corner markers and of the violations
-  lassign [corner_markers $routing] routing markers
+  # Route again the nets of the corner markers, both nets of a marker that names a net marked before, and
+  # the nets of the violations
+  lassign [corner_markers $routing] named markers
+  set routing $named
+  foreach marker $markers {
+    set names [lindex $marker 5]
+    if {[llength [lmap name $names { expr {[dict exists $marked $name] ? $name : [continue]} }]] > 0} {
+      foreach name $names {
+        dict set routing $name [[block] findNet $name]
+      }
+    }
+  }
+  dict for {name -} $named {
+    dict incr marked $name
+  }
   lappend blockages {*}$markers
   if {$violations > 0} {
     set routing [dict merge $routing [nets_in_report $build_dir/6_5_eco.drc.rpt]]
