@@ -391,6 +391,24 @@ if {[dict size $routing] > 0} {
   puts "ECO: after $eco_route_rounds rounds, [dict size $routing] nets still lie in corner spacing markers or violations"
 }
 
+# Count the last round's violations without those against its blockages, which exist only in the routing
+# session. The rule checker has judged corner spacing there, and the router every other rule.
+proc violations_without_blockages {report} {
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {srcs:(.*)} $line - sources] && ![string match *obstruction:* $sources]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+if {$violations > 0} {
+  set violations [violations_without_blockages $build_dir/6_5_eco.drc.rpt]
+  puts "ECO: $violations routing violations against other than the routing session's blockages"
+}
+
 # Check the routing
 set unrouted [llength [routable_nets_without_wires]]
 set antenna_nets [check_antennas -report_file $build_dir/6_5_eco.antenna.rpt]
