@@ -165,7 +165,9 @@ Known weaknesses
 
 * The ``core_clk`` tree misses its insertion target at SS, and its skew too.
   The clock gate branches are slow, and the tree builder pads the register
-  root to match them (runs ``closure-second`` and ``cts-gate-split``).
+  root to match them (runs ``closure-second`` and ``cts-gate-split``). A
+  fifth tree meets both targets on estimates at the tree stage and waits for
+  the next layout pass (run ``cts-fifth``).
 * Tie cells get their own tie for each load only in the ECO stage, on the
   routed database, which costs about 230 rerouted nets. The repair belongs
   before placement, and moves there with the next pass that lays out the
@@ -175,6 +177,11 @@ Known weaknesses
   iterator leaves patches out, which cost the closing run of run
   ``closure-second`` 225 routing markers; they are now read from the raw
   wire data.
+* The ECO stage judges corner spacing between rerouted and held nets only
+  with the router's rule checker, after each round. A rule other than corner
+  spacing that the router might not judge against held wiring would not be
+  caught before ``signoff``. Each reroute round costs about 8 minutes on 8
+  threads, most of it in pin access over the whole design.
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.

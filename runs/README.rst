@@ -115,6 +115,15 @@ folder gives the report lines and what followed from it.
      - not routed
      - not routed
      - 
+   * - ``cts-fifth``
+     - ``b59df6c`` (placed database), trial scripts in ``runs/cts-fifth``
+     - clock tree trials, placement estimates
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
 
 The per-lane skew report that chip integration receives is
 ``closure-second-lane-skew.rst`` for run ``closure-second``,
