@@ -106,6 +106,15 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 (ECO router); drc and routing checks fail on the dropped patches
      - 19,424.6
+   * - ``closure-third``
+     - ``32ce134``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +9.4 (setup met)
+     - 0.0
+     - +3.6 (SS; +4.1 at FF)
+     - 0
+     - 0
+     - 19,424.6
    * - ``cts-gate-split``
      - ``b59df6c``
      - clock tree trials, placement estimates
@@ -124,9 +133,19 @@ folder gives the report lines and what followed from it.
      - not routed
      - not routed
      - 
+   * - ``next-pass-grt``
+     - branch ``next-pass``, ``3fdfba9``
+     - global routing
+     - -17.4 (func at SS)
+     - 
+     - -35.3 (shift at FF)
+     - 0
+     - not routed
+     - 
 
 The per-lane skew report that chip integration receives is
-``closure-second-lane-skew.rst`` for run ``closure-second``,
+``closure-second-lane-skew.rst`` for runs ``closure-second`` and
+``closure-third`` (both runs give the same report),
 ``closure-first-lane-skew.rst`` for run ``closure-first``,
 ``route-third-lane-skew.rst`` for runs ``route-third`` and ``clean-rebuild``
 (both runs give the same report),
