@@ -57,7 +57,7 @@ Detailed routing peaks at about 43 GB on 8 threads, so run nothing else large
 beside it on a 48 GB machine. ``make signoff`` from a clean checkout took 5
 hours 9 minutes on 8 threads in run ``clean-rebuild``, 2 hours 50 minutes of
 it in detailed routing and 73 minutes in ``signoff run``. The ECO stage adds
-about 18 minutes and 10 GB (run ``closure-second``).
+about 28 minutes, six routing rounds in run ``closure-third``.
 
 The ECO stage
 -------------
