@@ -71,7 +71,7 @@ cts_repair: cts
 	  --inputs $(FLOW_BUILD)/6_1_cts.odb flow/cts_repair.tcl flow/scan_chains.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_2_repair.odb $(FLOW_BUILD)/scan_chains.rpt $(FLOW_BUILD)/scan_chains.order \
 	  -- $(OPENROAD) flow/cts_repair.tcl
-	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_2_repair REPORTED_WIRES=placement
+	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_2_repair REPORTED_WIRES=placement
 
 # Hold repair in shift mode, in a session of its own, since shift.sdc cannot be read over func.sdc
 .PHONY: shift_hold
@@ -80,14 +80,14 @@ shift_hold: cts_repair
 	  --inputs $(FLOW_BUILD)/6_2_repair.odb flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_FILES) \
 	  --outputs $(FLOW_BUILD)/6_2_shift.odb \
 	  -- $(OPENROAD) flow/shift_hold.tcl
-	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_2_shift REPORTED_WIRES=placement
+	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_2_shift REPORTED_WIRES=placement
 
 global_route: shift_hold
 	@$(STAGE) global_route $(OPENROAD_STAGE) \
 	  --inputs $(FLOW_BUILD)/6_2_shift.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_3_grt.odb \
 	  -- $(OPENROAD) flow/global_route.tcl
-	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_3_grt REPORTED_WIRES=global
+	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_3_grt REPORTED_WIRES=global
 
 detail_route: global_route
 	@$(STAGE) detail_route $(OPENROAD_STAGE) \
@@ -105,7 +105,7 @@ eco: detail_route
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
 	  -- $(OPENROAD) flow/eco.tcl
-	@$(MAKE) --no-print-directory -j4 stage-reports REPORTED=6_5_eco REPORTED_WIRES=extracted
+	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_5_eco REPORTED_WIRES=extracted
 
 final: eco
 	@$(STAGE) final $(OPENROAD_STAGE) \
@@ -113,8 +113,9 @@ final: eco
 	  --outputs $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 
-# Time a stage after the tree in both modes, one corner a session, four sessions side by side
+# Time a stage after the tree in both modes, one corner a session on 2 threads, four sessions side by side
 REPORT_SESSIONS = func.slow func.fast shift.slow shift.fast
+REPORT_JOBS ?= 4
 stage-reports: $(addprefix stage-report-,$(REPORT_SESSIONS))
 	@for session in $(REPORT_SESSIONS); do cat $(FLOW_BUILD)/$(REPORTED).$$session.rpt; done
 
