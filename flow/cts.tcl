@@ -1,6 +1,7 @@
 # Clock trees
 source flow/common.tcl
 source flow/clock_pins.tcl
+source flow/clock_branch_split.tcl
 read_db $build_dir/5_place.odb
 read_timing_views slow
 read_sdc constraints/func.sdc
@@ -127,12 +128,40 @@ foreach port {core_clk rx_clk_a rx_clk_b scan_clk} {
     -buffer_name ${port}_input_buffer -net_name ${port}_buffered
 }
 
-# Build the trees, with the clock wires estimated on M5
-set sink_cluster_size 20
-set sink_cluster_diameter 60
+# Split the clock gates by location
+source flow/clock_gate_split.tcl
+
+# Build the trees on their root nets, with the clock wires estimated on M5 and no sink clustering, so that
+# the H-tree drives the registers and the gate copies directly. The tree builder moves each scan mux, the
+# driver of a root net, to the middle of its tree, so the muxes go back beside their pins afterwards.
+set mux_locations {}
+dict for {port mux} $muxes {
+  dict set mux_locations $port [$mux getLocation]
+}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
-  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter
+clock_tree_synthesis -clk_nets [lmap net $root_nets { $net getName }] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+
+# Put the scan muxes back
+dict for {port mux} $muxes {
+  puts "mux of $port at [$mux getLocation], was at [dict get $mux_locations $port]"
+  $mux setLocation {*}[dict get $mux_locations $port]
+}
+
+# Remove the buffer that the tree builder puts ahead of the register tree's root. It only delays the
+# registers, by about one tree level against the clock gates. The register root then moves beside the
+# clock gate tree's root, so that the trunk ends at one point.
+set fork_buffer [[block] findInst clkbuf_regs_0_]
+set register_root [[block] findInst clkbuf_0_align.clock_regs]
+set gate_root [[block] findInst clkbuf_0_align.clock]
+set fork_input [[$fork_buffer findITerm A] getNet]
+set fork_output [output_net $fork_buffer]
+[$register_root findITerm A] disconnect
+[$register_root findITerm A] connect $fork_input
+odb::dbInst_destroy $fork_buffer
+odb::dbNet_destroy $fork_output
+lassign [$gate_root getLocation] x y
+$register_root setLocation [expr {$x + [[$gate_root getMaster] getWidth]}] $y
+puts "Register tree root now fed from [$fork_input getName] beside [$gate_root getName]"
 
 # Follow tree buffers up from a buffer to the cell that heads its tree: a scan mux or a clock gate
 proc tree_head {inst} {
@@ -203,19 +232,19 @@ proc hang_branch {terms name parent {master BUFx8_ASAP7_75t_SL}} {
 set leaves [leaf_buffers]
 puts "Core tree leaf buffers: [llength $leaves]"
 
-# Hang each macro on a buffer of its own, fed from two levels above the nearest leaf buffer. Fed from the
-# leaf's own input, as in run route-third, the macro clock came 71 ps after that of the ingress flops that
-# write the transmit banks, and their data inputs missed the macro's 50 ps hold at FF. Each level is about
-# 19 ps at FF, and the bank inputs keep at least 174 ps of setup slack at SS.
+# Hang each macro on a buffer of its own, fed from one level above the nearest leaf buffer, since the leaf
+# nets of this tree drive the registers directly (run cts-fifth). Fed from the leaf's own input, as in run
+# route-third, the macro clock came 71 ps after that of the ingress flops that write the transmit banks,
+# and their data inputs missed the macro's 50 ps hold at FF. Each level is about 19 ps at FF.
 set index 0
 foreach terms $macro_clock_terms {
-  hang_branch $terms macro_$index [parent_near {*}[center $terms] 2] BUFx12f_ASAP7_75t_SL
+  hang_branch $terms macro_$index [parent_near {*}[center $terms] 1] BUFx12f_ASAP7_75t_SL
   incr index
 }
 
-# Give each lane group one branch point: a buffer at its center that feeds a buffer for each lane and the
-# forwarding inverter. Clock and data then share the tree down to that buffer, which keeps the on-chip
-# variation between them small.
+# Give each lane group one branch point: a buffer at its center, fed from one level above the nearest leaf
+# buffer, that feeds a buffer for each lane and the forwarding inverter. Clock and data then share the tree
+# down to that buffer, which keeps the on-chip variation between them small.
 foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   set group_terms {}
   foreach lane $lanes {
@@ -224,7 +253,7 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   lassign [center $group_terms] x y
   set inverter [dict get $forward_inverters $group]
   set group_buffer_input [$inverter findITerm A]
-  set group_net [hang_branch [list $group_buffer_input] tx_group_$group [parent_near $x $y] BUFx12f_ASAP7_75t_SL]
+  set group_net [hang_branch [list $group_buffer_input] tx_group_$group [parent_near $x $y 1] BUFx12f_ASAP7_75t_SL]
   [[block] findInst tx_group_${group}_clock_buffer] setLocation $x $y
   $inverter setLocation $x $y
   foreach lane $lanes {
@@ -233,6 +262,7 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
 }
 
 # Buffer each tree root behind its scan mux, now that the tree builder is done
+estimate_parasitics -placement
 dict for {port mux} $muxes {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[output_net $mux] getName] \
     -buffer_name ${port}_root_buffer -net_name ${port}_root
@@ -242,6 +272,16 @@ detailed_placement
 # Time the forwarded clocks with the tree propagated, at the slow corner alone
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Split the slow leaf nets first, with 5 ps of margin under the limit
+foreach round {1 2} {
+  mend_clock_pins 45.0 clock_split_$round
+  estimate_parasitics -placement
+}
+
+# Split the slow branch nets that the leaf copies load
+split_branch_nets 40.0 clock_branch
 estimate_parasitics -placement
 
 # Mend the clock pins above 50 ps at SS now, so that global routing finds none

@@ -62,7 +62,8 @@ place: global_place
 
 cts: place
 	@$(STAGE) cts $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_pins.tcl flow/clock_gate_split.tcl flow/clock_branch_split.tcl \
+	    $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_1_cts.odb \
 	  -- $(OPENROAD) flow/cts.tcl
 
