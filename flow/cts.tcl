@@ -284,9 +284,14 @@ foreach round {1 2} {
 split_branch_nets 40.0 clock_branch
 estimate_parasitics -placement
 
-# Mend the clock pins above 50 ps at SS now, so that global routing finds none
-mend_clock_pins 50.0 clock_leaf
-estimate_parasitics -placement
+# Mend the clock pins above 50 ps at SS now, so that global routing finds none. Each round legalizes its
+# copies and estimates every wire again, so that the next round judges the loads as they now stand. The
+# rounds end when one changes nothing.
+for {set round 1} {$round <= 4} {incr round} {
+  if {![mend_clock_pins 50.0 clock_leaf_$round]} break
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 proc worst_port_slack {ports side} {
   set worst 1e30
@@ -327,10 +332,19 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
 detailed_placement
 check_placement -verbose
 
-# Report the trees
+# Report the trees and the clock pins still above 50 ps at SS
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
+set slow_clock_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 50.0} {
+    puts "clock pins: [get_full_name $pin] at [format %.1f $slew] ps after legalization"
+    incr slow_clock_pins
+  }
+}
+puts "clock pins: $slow_clock_pins above 50.0 ps at SS"
 
 global_connect
 save_stage 6_1_cts
