@@ -3,7 +3,7 @@
 set design ilkn_bridge
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-set thread_count 6
+set thread_count 8
 
 # Kit views
 set lib_dir $platform_dir/lib/NLDM
