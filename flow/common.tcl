@@ -131,18 +131,23 @@ proc repair_design_with_test_mode {} {
 # at these port paths. The same delay on all 16 bits of a lane leaves the lane's spread as it is.
 proc delay_receive_lanes {} {
   for {set lane 0} {$lane < 8} {incr lane} {
-    for {set bit 0} {$bit < 16} {incr bit} {
-      set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
-      set input_buffer NULL
-      foreach term [[$port getNet] getITerms] {
-        set input_buffer [$term getInst]
-      }
-      set box [$input_buffer getBBox]
-      for {set step 0} {$step < 3} {incr step} {
-        insert_buffer -buffer_cell $::hold_buffer_cell -net [[output_net $input_buffer] getName] \
-          -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-          -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
-      }
+    for {set step 0} {$step < 3} {incr step} {
+      delay_receive_lane $lane $step
     }
+  }
+}
+
+# Add one delay cell to each bit of a receive lane, beside its input buffer
+proc delay_receive_lane {lane step} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
+    set input_buffer NULL
+    foreach term [[$port getNet] getITerms] {
+      set input_buffer [$term getInst]
+    }
+    set box [$input_buffer getBBox]
+    insert_buffer -buffer_cell $::hold_buffer_cell -net [[output_net $input_buffer] getName] \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
   }
 }
