@@ -69,10 +69,6 @@ proc split_branch_nets {limit prefix {max_loads 8} {max_extent 80.0}} {
       incr index
     }
   }
-  foreach {driver copy} $copies {
-    set input [$copy findITerm A]
-    $input disconnect
-    $input connect [[$driver findITerm A] getNet]
-  }
+  reconnect_copies $copies
   puts "clock split: [expr {[llength $slow] / 2}] branch nets above [format %.1f $limit] ps split into [expr {[llength $copies] / 2}] more parts"
 }

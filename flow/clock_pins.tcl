@@ -55,15 +55,23 @@ proc mend_clock_pins {limit prefix {upsize 1}} {
     replace_cell [$driver getName] $master
     incr upsized
   }
+  reconnect_copies $copies
   foreach {driver copy} $copies {
-    set input [$copy findITerm A]
-    $input disconnect
-    $input connect [[$driver findITerm A] getNet]
     puts "clock pins: [$copy getName] copies [$driver getName] beside its far pins"
   }
   set split [expr {[llength $copies] / 2}]
   puts "clock pins: [dict size $slow_pins] nets above [format %.1f $limit] ps, $upsized drivers upsized, $split leaves copied"
   return [expr {$upsized + $split}]
+}
+
+# Move each copy's input from below its driver to the driver's own input net, so the copy sits at the same
+# depth of the tree. insert_buffer puts a copy below its driver, which lets the estimator follow it.
+proc reconnect_copies {copies} {
+  foreach {driver copy} $copies {
+    set input [$copy findITerm A]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+  }
 }
 
 # Return the input pins that a net drives
