@@ -79,11 +79,22 @@ foreach inst [[block] getInsts] {
 }
 set connections_before [net_connections]
 
-# Give every tie load a tie cell of its own. Synthesis maps each constant to one tie cell, and the flow had
-# no tie fanout repair before this stage, so one TIEHIx1 drove 138 pins over a long wire.
-repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
-repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
-remove_idle_ties
+# Repair tie fanout only if a tie cell drives more than one pin. Global placement gave each tie load its own
+# tie cell, and repair_tie_fanout would replace every tie cell again and reroute all their nets.
+set shared_ties 0
+foreach inst [[block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net ne "NULL" && [llength [net_load_pins $net]] > 1} {
+    incr shared_ties
+  }
+}
+puts "ECO: $shared_ties tie cells drive more than one pin"
+if {$shared_ties} {
+  repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+  repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+  remove_idle_ties
+}
 
 # Mend clock pins slower than 50 ps at SS. The tree and global route stages should leave none. The placer's
 # grid must be set up before insert_buffer takes a location, so the new tie cells are legalized first.
