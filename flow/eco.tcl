@@ -179,26 +179,63 @@ proc write_names {file names} {
   close $handle
 }
 
-# Return every ordinary net that a router rule report names
-proc nets_in_report {report} {
-  set nets {}
+# Read the markers of a router rule report. Return each as a dict of its type, the ordinary nets that it
+# names, whether a routing blockage is among its sources, and its layer and box in database units. The
+# router writes a marker's box after its sources, and a marker without a readable box there is an error.
+proc read_markers {report} {
+  set unit [[block] getDbUnitsPerMicron]
+  set markers {}
+  set type ""
+  set marker {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {![regexp {srcs:(.*)} $line - sources]} continue
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regsub {^net:} $source {} name]} continue
+    set heading [regexp {violation type: (.*)} $line - next_type]
+    set listing [regexp {srcs:(.*)} $line - sources]
+    if {($heading || $listing) && [dict size $marker] > 0} {
+      close $handle
+      error "ECO: a [dict get $marker type] marker in $report has no box"
+    }
+    if {$heading} {
+      set type $next_type
+    } elseif {$listing} {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regsub {^net:} $source {} name]} continue
 
-      # Try the name as the report writes it, then with its brackets unescaped
-      set net [[block] findNet $name]
-      if {$net eq "NULL"} {
-        set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
+        # Try the name as the report writes it, then with its brackets unescaped
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
       }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
+      set marker [dict create type $type nets $nets obstruction [string match *obstruction:* $sources]]
+    } elseif {[dict size $marker] > 0 && [string match *bbox* $line]} {
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
+        close $handle
+        error "ECO: cannot read the box of a marker in $report from: $line"
       }
+      dict set marker layer $layer
+      dict set marker box [list [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]]
+      lappend markers $marker
+      set marker {}
     }
   }
   close $handle
+  if {[dict size $marker] > 0} {
+    error "ECO: a [dict get $marker type] marker in $report has no box"
+  }
+  return $markers
+}
+
+# Return every ordinary net that a router rule report names
+proc nets_in_report {report} {
+  set nets {}
+  foreach marker [read_markers $report] {
+    set nets [dict merge $nets [dict get $marker nets]]
+  }
   return $nets
 }
 
@@ -268,40 +305,18 @@ proc corner_markers {nets} {
   file delete $build_dir/6_5_eco.check.odb
 
   # Keep the corner spacing markers that name a rerouted net
-  set unit [[block] getDbUnitsPerMicron]
-  set grow [expr {round(0.02 * $unit)}]
+  set grow [expr {round(0.02 * [[block] getDbUnitsPerMicron])}]
   set markers {}
   set named {}
   for {set session 0} {$session < $sessions} {incr session} {
-    set handle [open $build_dir/6_5_eco.check$session.rpt]
-    set type ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {violation type: (.*)} $line - type]} continue
-      if {$type ne "Corner Spacing" || ![regexp {srcs:(.*)} $line - sources]} continue
-      set marker_nets {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {![regsub {^net:} $source {} name]} continue
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} {
-          set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set marker_nets [$net getName] $net
-        }
-      }
-      set ours [dict filter $marker_nets script {name -} { dict exists $nets $name }]
-      if {[dict size $ours] == 0} continue
+    foreach marker [read_markers $build_dir/6_5_eco.check$session.rpt] {
+      set ours [dict filter [dict get $marker nets] script {name -} { dict exists $nets $name }]
+      if {[dict get $marker type] ne "Corner Spacing" || [dict size $ours] == 0} continue
       set named [dict merge $named $ours]
-
-      # Read the marker's box from the next line
-      gets $handle line
-      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
-        error "ECO: cannot read the box of a corner spacing marker from: $line"
-      }
-      lappend markers [list $layer [expr {round($x1 * $unit) - $grow}] [expr {round($y1 * $unit) - $grow}] \
-        [expr {round($x2 * $unit) + $grow}] [expr {round($y2 * $unit) + $grow}] [dict keys $marker_nets]]
+      lassign [dict get $marker box] x1 y1 x2 y2
+      lappend markers [list [dict get $marker layer] [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+        [expr {$y2 + $grow}] [dict keys [dict get $marker nets]]]
     }
-    close $handle
   }
   puts "ECO: [llength $markers] corner spacing markers name [dict size $named] rerouted nets"
   return [list $named $markers]
@@ -309,19 +324,12 @@ proc corner_markers {nets} {
 
 # Return the boxes, in database units, of the router's violations against a routing blockage
 proc blockage_violations {report} {
-  set unit [[block] getDbUnitsPerMicron]
   set boxes {}
-  set against 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {srcs:(.*)} $line - sources]} {
-      set against [string match *obstruction:* $sources]
-    } elseif {$against && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
-      lappend boxes [list $layer [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]]
-      set against 0
+  foreach marker [read_markers $report] {
+    if {[dict get $marker obstruction]} {
+      lappend boxes [list [dict get $marker layer] {*}[dict get $marker box]]
     }
   }
-  close $handle
   return $boxes
 }
 
@@ -406,13 +414,11 @@ if {[dict size $routing] > 0} {
 # session. The rule checker has judged corner spacing there, and the router every other rule.
 proc violations_without_blockages {report} {
   set count 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {srcs:(.*)} $line - sources] && ![string match *obstruction:* $sources]} {
+  foreach marker [read_markers $report] {
+    if {![dict get $marker obstruction]} {
       incr count
     }
   }
-  close $handle
   return $count
 }
 if {$violations > 0} {
