@@ -748,31 +748,62 @@ clock port has an input buffer ahead of its scan mux, and each mux drives a
 buffer in front of its tree. Clock buffers are SLVT, and clock wires are
 estimated on M5 during the flow.
 
-``core_clk`` is built as a balanced tree over its registers, with the clock
-gates on a tree of their own whose latency the tree builder matches to the
-register tree with delay buffers at the root. The macros are held off the
-tree while it is built. Each macro then gets a ``BUFx12f`` of its own, fed
-from two tree levels above the nearest leaf buffer, so its clock arrives with
-the registers around it rather than on a separate macro tree. Fed from the
-leaf's own input, the transmit banks' clock came 71 ps after that of the
-ingress flops that write them (run route-third at FF, an estimate since it
-rests on the abstract macro view), which the macro's 50 ps hold could not
-absorb.
+Before the trees are built, each clock gate's registers are split by
+location into groups of at most 16 registers within 40 um (half-perimeter).
+The gate becomes an ``ICGx4`` at the center of its first group and keeps
+that group. Every other group gets a copy of the gate at its center, an
+``ICGx4`` on the gate's clock, enable and test enable nets. The 407 clock
+gates become 1,457 copies, 1,321 of them on ``core_clk``, and each copy
+drives its registers with no buffer between.
 
-The stage mends the clock pins that read over 50 ps at SS once the tree is
-built, by upsizing their leaf buffer or by moving the far pins to a copy of
-the leaf fed from the same net, so that later stages find no slow clock pin.
+The tree builder then runs on the three root nets without sink clustering,
+with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in its levels and a ``BUFx16f`` at
+each root. For ``core_clk`` it builds one H-tree over the clock gate copies
+and one over the ungated registers, whose levels drive the copies and the
+registers directly. The tree builder also puts a buffer ahead of the
+register tree's root, which would delay every ungated register by one level
+against the gate copies. The stage removes that buffer and moves the
+register root beside the clock gate root, so that both roots hang on the end
+of the trunk in the logic band.
+
+The macros, the transmit output flops and the forwarding inverters are held
+off the tree while it is built. Each macro then gets a ``BUFx12f`` of its
+own at its clock pins, fed from one level above its nearest leaf buffer,
+where the parent of that leaf takes its input. The macro's clock thus passes
+one buffer fewer than the registers around it. Fed from the leaf's own
+input, the transmit banks' clock came 71 ps after that of the ingress flops
+that write them (run route-third at FF, an estimate since it rests on the
+abstract macro view), which the macro's 50 ps hold could not absorb. Each
+lane group's branch buffer hangs one level above its nearest leaf in the
+same way.
+
+Once the trees stand, the stage mends them at SS on the placement estimates.
+Two rounds first mend every clock pin above 45 ps. A tree buffer below
+``BUFx16f`` is upsized and a slow ``ICGx4`` becomes an ``ICGx5``. A
+``BUFx16f`` hands its slow pins to a copy of itself at their center, fed
+from its own input net, or the farther half of all its loads when most of
+them are slow. One round then splits the branch nets, those that drive other
+tree buffers, where a load's slew is above 40 ps or the net has more than 8
+loads or more than 80 um of extent. Each part but the nearest moves to a
+copy of the branch buffer halfway between the two, fed from the branch
+buffer's input, so that every sink keeps its depth. Last, the stage mends
+the clock pins above 50 ps, legalizing and estimating the wires again after
+each round, until a round changes nothing. It stops after four rounds at
+most. Later stages thus find no clock pin above 50 ps.
 
 Insertion budget of ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The table splits the ``core_clk`` insertion delay at SS along its latest
-path, from the ``core_clk`` pin to a register behind a clock gate. The
-measured column is the tree of run route-third at the clock tree stage,
-timed on the placement estimates with the clock wires on M5, where it reads
-429.7 ps. The routed tree of that run read 415.2 ps, so the estimates read
-insertion about 15 ps high but skew 12 to 19 ps low. The budget meets the
-350 ps limit with 55 ps to spare for skew and for the wires.
+path, from the ``core_clk`` pin to a register behind a clock gate copy. The
+measured column is the tree of run next-pass-grt at the clock tree stage,
+timed at SS on the placement estimates with the clock wires on M5, so its
+figures are estimates. There the latest register,
+``rx_banks.read_data[60]_reg``, reads 340.3 ps, and the skew is 63.6 ps
+against the earliest sink, the clock pin of receive bank 4's RAM at
+276.6 ps. The budget totals 295 ps, which leaves 55 ps under the 350 ps
+limit for the routed wires and for skew. In this run the global-route
+estimates added 20.7 ps of insertion and 7.4 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -781,57 +812,48 @@ insertion about 15 ps high but skew 12 to 19 ps low. The budget meets the
      - Cells on the path
      - Measured (ps)
      - Budget (ps)
-   * - Trunk from the pin to the tree root in the logic band
-     - input buffer, scan mux, root buffer, 126 um of wire, tree root buffer
-     - 128
+   * - Trunk from the west pin to the tree roots in the logic band
+     - input buffer, scan mux, root buffer, 124 um of wire, clock gate tree
+       root ``BUFx16f``
+     - 136.5
      - 110
-   * - Distribution to the clock gates
-     - three branch buffers
-     - 69
-     - 70
-   * - Leaf of the clock gate tree
-     - one ``BUFx8`` with its wire
-     - 36
-     - 30
+   * - Distribution to the clock gate copies
+     - three ``BUFx12f`` H-tree levels, a ``BUFx12f`` branch copy whose net
+       spans 143 um, a ``BUFx16f`` leaf copy
+     - 168.8
+     - 150
    * - Clock gate
-     - ``ICGx2`` with its wire
-     - 36
-     - 30
-   * - Distribution and leaves behind the gate
-     - two buffers
-     - 57
-     - 55
-   * - Balancing delay buffers
-     - four ``BUFx16f`` on this path, five at the register root
-     - 104
+     - ``ICGx4`` copy with its wire to 16 registers
+     - 35.0
+     - 35
+   * - Leaves behind the gate
+     - none
+     - 0
      - 0
    * - Total
      -
-     - 430
+     - 340.3
      - 295
 
-The ungated registers share the trunk and must arrive within the same total.
-Their tree takes 157 ps over six branch levels and 49 ps in its slowest leaf.
-The balancing delay buffers carry no budget. The tree builder pads every
-branch up to its slowest clock gate branch and then pads the register root to
-match, so the latest gated path itself carries four of them. Taking them out
-of a built tree left the ungated registers at 316 to 349 ps but raised the
-skew to 103 ps, since they also served as repeaters on the trunk and leaves.
-The tree does not meet this budget yet; signoff/pending gives the figures.
-The gated branches cause the miss. On the placement estimates the latest
-gated register sits behind six levels of clock gate tree and three levels
-behind its gate, 347 ps below the trunk, where the ungated registers need
-about 200 ps. With the delay buffers turned off the latest register reads
-480.9 ps. Splitting each gate into copies of at most 16 registers, each
-driving its registers directly, took the estimate to 384.5 ps at SS and
-passed at FF (run ``cts-gate-split``), but that tree has not been routed.
+The ungated registers share the trunk up to the tree roots. The latest of
+them, ``rx_lanes[3].decode.entry_valid_q_reg``, reads 322.9 ps behind the
+register root, five ``BUFx12f`` levels and a ``BUFx16f`` leaf that drives 16
+registers.
+
+The tree meets the 350 ps limit at this stage but not its budget. The trunk
+takes 26.5 ps more than its share and the distribution 18.8 ps more. Most of
+the distribution's excess is the branch copy, whose net spans 143 um from
+the logic band down to the receive banks on the south edge and takes 53.3 ps
+with its buffer. At global route the same run reads 361.0 ps of insertion
+and 71.0 ps of skew at SS, also estimates. The routed tree has not been
+measured yet, and a later run will time it on the extracted wires.
 
 Each ``rx_clk`` is built as a balanced tree over its group's capture and FIFO
 write flops. The capture flops stand in a column beside their pins.
 
 Each lane group's transmit output flops and its forwarding inverter hang on
-one branch buffer at the group's center, fed from the nearest leaf level of
-the ``core_clk`` tree. The branch buffer drives one buffer for each lane's 16
+one branch buffer at the group's center, fed from one level above the
+nearest leaf buffer of the ``core_clk`` tree. The branch buffer drives one buffer for each lane's 16
 output flops and the inverter, so the forwarded clock and its data share the
 tree down to that buffer and the on-chip variation between them stays small.
 Behind the inverter, delay cells (``BUFx2``, LVT like the output flops) stand
