@@ -96,6 +96,35 @@ if {$shared_ties} {
   remove_idle_ties
 }
 
+# Take a delay cell out of the forwarded clock, joining its output pins to its input net. The cells stand
+# beside their inverter, so the joined net stays short.
+proc bypass_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Balance the forwarded clocks on the extracted wires, in a session of the slow corner alone
+set ::env(ECO_FORWARD_DB) $build_dir/6_4_route.odb
+set ::env(ECO_FORWARD_SPEF) $build_dir/6_4_route.spef
+set ::env(ECO_FORWARD_RESULT) $build_dir/6_5_eco.forward
+exec [info nameofexecutable] -no_init -exit flow/eco_forward.tcl >@ stdout 2>@ stderr
+set handle [open $build_dir/6_5_eco.forward]
+foreach line [split [string trim [read $handle]] \n] {
+  foreach name [lrange $line 2 end] {
+    bypass_cell [[block] findInst $name]
+    puts "ECO: $name taken out of tx_clk_[lindex $line 0]"
+  }
+}
+close $handle
+
 # Mend clock pins slower than 50 ps at SS. The tree and global route stages should leave none. The placer's
 # grid must be set up before insert_buffer takes a location, so the new tie cells are legalized first.
 legalize_changed

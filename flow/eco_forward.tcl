@@ -1,0 +1,75 @@
+# Forwarded clock balance on the extracted wires
+source flow/common.tcl
+read_db $::env(ECO_FORWARD_DB)
+
+# Load the slow corner alone, since with both corners the generated clocks take a latency that mixes them
+read_timing_views slow
+set_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef $::env(ECO_FORWARD_SPEF)
+
+proc worst_port_slack {ports side} {
+  set worst 1e30
+  foreach port $ports {
+    set worst [expr {min($worst, [get_property $port slack_$side])}]
+  }
+  return $worst
+}
+
+# Return a group's delay cells, walking back from its clock pin, so that the cell next to the inverter is last
+proc delay_cells {group} {
+  set cells {}
+  set inst [net_driver [[[block] findBTerm tx_clk_$group] getNet]]
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match tx_clk_${group}_delay_* [$inst getName]]} {
+      lappend cells $inst
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $cells
+}
+
+# Return a pin's latest arrival, in ps
+proc arrival {pin} {
+  set latest {}
+  foreach edge {rise fall} {
+    set value [get_property [get_pins $pin] arrival_max_$edge]
+    if {[string is double -strict $value] && ($latest eq {} || $value > $latest)} {
+      set latest $value
+    }
+  }
+  if {$latest eq {}} {
+    error "forwarded clocks: no arrival at $pin"
+  }
+  return $latest
+}
+
+# Find how many delay cells next to each inverter to take out so that the group's setup and hold slacks
+# come closest. The clock tree stage set the cells on placement estimates, before the repair after the tree
+# buffered the output flops' scan hops. Each cell moves setup and hold by its delay in opposite directions.
+set result [open $::env(ECO_FORWARD_RESULT).partial w]
+foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
+  set ports [get_ports [lmap lane $lanes { string cat tx_lane${lane}_data[*] }]]
+  set setup [worst_port_slack $ports max]
+  set hold [worst_port_slack $ports min]
+  set cells [delay_cells $group]
+  if {![llength $cells]} {
+    error "forwarded clocks: tx_clk_$group has no delay cells"
+  }
+  set span [expr {[arrival [[lindex $cells 0] getName]/Y] - [arrival [[lindex $cells end] getName]/A]}]
+  set cell_delay [expr {$span / [llength $cells]}]
+  set count [expr {max(0, min([llength $cells], round(($setup - $hold) / (2.0 * $cell_delay))))}]
+  set removed [lmap inst [lrange $cells end-[expr {$count - 1}] end] { $inst getName }]
+  if {!$count} {
+    set removed {}
+  }
+  puts [format "forwarded clocks: tx_clk_%s has %d delay cells of %.1f ps, setup slack %.1f ps, hold slack %.1f ps; %d to take out, which leaves about %.1f and %.1f ps" \
+    $group [llength $cells] $cell_delay $setup $hold $count [expr {$setup - $count * $cell_delay}] [expr {$hold + $count * $cell_delay}]]
+  if {$hold - $setup > 2.0 * $cell_delay} {
+    puts "forwarded clocks: tx_clk_$group would need more delay cells, which this stage does not add"
+  }
+  puts $result "$group $count $removed"
+}
+close $result
+file rename -force $::env(ECO_FORWARD_RESULT).partial $::env(ECO_FORWARD_RESULT)
