@@ -130,6 +130,16 @@ close $handle
 legalize_changed
 mend_clock_pins 50.0 clock_far
 
+# Ask the scan input paths for 15 ps more hold in this session only. Shift times them from the mean scan_clk
+# arrival, which read the core chains' first flop 7.3 ps worse than func at FF on the global routes of run
+# next-pass-route (-3.9 against +3.4 ps), and no repair on the routed database sees shift.
+set scan_hold_extra 15
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_hold_extra}] \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+foreach {group chain} {a 6 b 7} {
+  set_input_delay {*}[at_mean_arrival rx_clk_$group] -min [expr {-$scan_hold_extra}] [get_ports scan_in[$chain]]
+}
+
 # Repair slew, setup and hold on the extracted wires. The routed database misses hold at FF on a few dozen
 # endpoints at most, so one percent of the cells in buffers is ample.
 repair_design_with_test_mode
