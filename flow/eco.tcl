@@ -79,16 +79,66 @@ foreach inst [[block] getInsts] {
 }
 set connections_before [net_connections]
 
-# Give every tie load a tie cell of its own. Synthesis maps each constant to one tie cell, and the flow had
-# no tie fanout repair before this stage, so one TIEHIx1 drove 138 pins over a long wire.
-repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
-repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
-remove_idle_ties
+# Repair tie fanout only if a tie cell drives more than one pin. Global placement gave each tie load its own
+# tie cell, and repair_tie_fanout would replace every tie cell again and reroute all their nets.
+set shared_ties 0
+foreach inst [[block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net ne "NULL" && [llength [net_load_pins $net]] > 1} {
+    incr shared_ties
+  }
+}
+puts "ECO: $shared_ties tie cells drive more than one pin"
+if {$shared_ties} {
+  repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+  repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+  remove_idle_ties
+}
+
+# Take a delay cell out of the forwarded clock, joining its output pins to its input net. The cells stand
+# beside their inverter, so the joined net stays short.
+proc bypass_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Balance the forwarded clocks on the extracted wires, in a session of the slow corner alone
+set ::env(ECO_FORWARD_DB) $build_dir/6_4_route.odb
+set ::env(ECO_FORWARD_SPEF) $build_dir/6_4_route.spef
+set ::env(ECO_FORWARD_RESULT) $build_dir/6_5_eco.forward
+exec [info nameofexecutable] -no_init -exit flow/eco_forward.tcl >@ stdout 2>@ stderr
+set handle [open $build_dir/6_5_eco.forward]
+foreach line [split [string trim [read $handle]] \n] {
+  foreach name [lrange $line 2 end] {
+    bypass_cell [[block] findInst $name]
+    puts "ECO: $name taken out of tx_clk_[lindex $line 0]"
+  }
+}
+close $handle
 
 # Mend clock pins slower than 50 ps at SS. The tree and global route stages should leave none. The placer's
 # grid must be set up before insert_buffer takes a location, so the new tie cells are legalized first.
 legalize_changed
 mend_clock_pins 50.0 clock_far
+
+# Ask the scan input paths for 15 ps more hold in this session only. Shift times them from the mean scan_clk
+# arrival, which read the core chains' first flop 7.3 ps worse than func at FF on the global routes of run
+# next-pass-route (-3.9 against +3.4 ps), and no repair on the routed database sees shift.
+set scan_hold_extra 15
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_hold_extra}] \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+foreach {group chain} {a 6 b 7} {
+  set_input_delay {*}[at_mean_arrival rx_clk_$group] -min [expr {-$scan_hold_extra}] [get_ports scan_in[$chain]]
+}
 
 # Repair slew, setup and hold on the extracted wires. The routed database misses hold at FF on a few dozen
 # endpoints at most, so one percent of the cells in buffers is ample.
@@ -168,26 +218,63 @@ proc write_names {file names} {
   close $handle
 }
 
-# Return every ordinary net that a router rule report names
-proc nets_in_report {report} {
-  set nets {}
+# Read the markers of a router rule report. Return each as a dict of its type, the ordinary nets that it
+# names, whether a routing blockage is among its sources, and its layer and box in database units. The
+# router writes a marker's box after its sources, and a marker without a readable box there is an error.
+proc read_markers {report} {
+  set unit [[block] getDbUnitsPerMicron]
+  set markers {}
+  set type ""
+  set marker {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {![regexp {srcs:(.*)} $line - sources]} continue
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regsub {^net:} $source {} name]} continue
+    set heading [regexp {violation type: (.*)} $line - next_type]
+    set listing [regexp {srcs:(.*)} $line - sources]
+    if {($heading || $listing) && [dict size $marker] > 0} {
+      close $handle
+      error "ECO: a [dict get $marker type] marker in $report has no box"
+    }
+    if {$heading} {
+      set type $next_type
+    } elseif {$listing} {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regsub {^net:} $source {} name]} continue
 
-      # Try the name as the report writes it, then with its brackets unescaped
-      set net [[block] findNet $name]
-      if {$net eq "NULL"} {
-        set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
+        # Try the name as the report writes it, then with its brackets unescaped
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
       }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
+      set marker [dict create type $type nets $nets obstruction [string match *obstruction:* $sources]]
+    } elseif {[dict size $marker] > 0 && [string match *bbox* $line]} {
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
+        close $handle
+        error "ECO: cannot read the box of a marker in $report from: $line"
       }
+      dict set marker layer $layer
+      dict set marker box [list [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]]
+      lappend markers $marker
+      set marker {}
     }
   }
   close $handle
+  if {[dict size $marker] > 0} {
+    error "ECO: a [dict get $marker type] marker in $report has no box"
+  }
+  return $markers
+}
+
+# Return every ordinary net that a router rule report names
+proc nets_in_report {report} {
+  set nets {}
+  foreach marker [read_markers $report] {
+    set nets [dict merge $nets [dict get $marker nets]]
+  }
   return $nets
 }
 
@@ -257,40 +344,18 @@ proc corner_markers {nets} {
   file delete $build_dir/6_5_eco.check.odb
 
   # Keep the corner spacing markers that name a rerouted net
-  set unit [[block] getDbUnitsPerMicron]
-  set grow [expr {round(0.02 * $unit)}]
+  set grow [expr {round(0.02 * [[block] getDbUnitsPerMicron])}]
   set markers {}
   set named {}
   for {set session 0} {$session < $sessions} {incr session} {
-    set handle [open $build_dir/6_5_eco.check$session.rpt]
-    set type ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {violation type: (.*)} $line - type]} continue
-      if {$type ne "Corner Spacing" || ![regexp {srcs:(.*)} $line - sources]} continue
-      set marker_nets {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {![regsub {^net:} $source {} name]} continue
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} {
-          set net [[block] findNet [string map {\\[ [ \\] ]} $name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set marker_nets [$net getName] $net
-        }
-      }
-      set ours [dict filter $marker_nets script {name -} { dict exists $nets $name }]
-      if {[dict size $ours] == 0} continue
+    foreach marker [read_markers $build_dir/6_5_eco.check$session.rpt] {
+      set ours [dict filter [dict get $marker nets] script {name -} { dict exists $nets $name }]
+      if {[dict get $marker type] ne "Corner Spacing" || [dict size $ours] == 0} continue
       set named [dict merge $named $ours]
-
-      # Read the marker's box from the next line
-      gets $handle line
-      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
-        error "ECO: cannot read the box of a corner spacing marker from: $line"
-      }
-      lappend markers [list $layer [expr {round($x1 * $unit) - $grow}] [expr {round($y1 * $unit) - $grow}] \
-        [expr {round($x2 * $unit) + $grow}] [expr {round($y2 * $unit) + $grow}] [dict keys $marker_nets]]
+      lassign [dict get $marker box] x1 y1 x2 y2
+      lappend markers [list [dict get $marker layer] [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+        [expr {$y2 + $grow}] [dict keys [dict get $marker nets]]]
     }
-    close $handle
   }
   puts "ECO: [llength $markers] corner spacing markers name [dict size $named] rerouted nets"
   return [list $named $markers]
@@ -298,19 +363,12 @@ proc corner_markers {nets} {
 
 # Return the boxes, in database units, of the router's violations against a routing blockage
 proc blockage_violations {report} {
-  set unit [[block] getDbUnitsPerMicron]
   set boxes {}
-  set against 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {srcs:(.*)} $line - sources]} {
-      set against [string match *obstruction:* $sources]
-    } elseif {$against && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
-      lappend boxes [list $layer [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]]
-      set against 0
+  foreach marker [read_markers $report] {
+    if {[dict get $marker obstruction]} {
+      lappend boxes [list [dict get $marker layer] {*}[dict get $marker box]]
     }
   }
-  close $handle
   return $boxes
 }
 
@@ -395,13 +453,11 @@ if {[dict size $routing] > 0} {
 # session. The rule checker has judged corner spacing there, and the router every other rule.
 proc violations_without_blockages {report} {
   set count 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {srcs:(.*)} $line - sources] && ![string match *obstruction:* $sources]} {
+  foreach marker [read_markers $report] {
+    if {![dict get $marker obstruction]} {
       incr count
     }
   }
-  close $handle
   return $count
 }
 if {$violations > 0} {
