@@ -30,9 +30,9 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
      - global routing with the hold, slew, clock pin and setup repairs, and
        detailed routing
    * - ``make eco``
-     - the last repair, on the extracted wires of the routed database: a tie
-       cell for each tie load, clock pin mending, slew, setup and hold, with
-       only the changed nets rerouted
+     - the last repair, on the extracted wires of the routed database: the
+       forwarded clocks' delay cells, clock pin mending, slew, setup and
+       hold, with only the changed nets rerouted
    * - ``make final``
      - fill, and the final database with its netlist, DEF and SPEF
    * - ``make gds``, ``make views``
@@ -53,11 +53,12 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
      - rebuilds everything to GDS and the views, runs the project's own
        checks and their failing cases, then ``signoff run``
 
-Detailed routing peaks at about 43 GB on 8 threads, so run nothing else large
-beside it on a 48 GB machine. ``make signoff`` from a clean checkout took 5
-hours 9 minutes on 8 threads in run ``clean-rebuild``, 2 hours 50 minutes of
-it in detailed routing and 73 minutes in ``signoff run``. The ECO stage adds
-about 28 minutes, six routing rounds in run ``closure-third``.
+Detailed routing peaks at about 40 GB on 8 threads, so run nothing else large
+beside it on a 48 GB machine. In run ``closure-fourth`` the flow took 1 hour
+50 minutes from synthesis to the final database on 8 threads, 58 minutes of
+it in detailed routing (38.5 GB at its peak) and 14 minutes in the ECO stage.
+Detailed routing took 2 hours 46 minutes in run ``closure-first``, when
+other jobs shared the machine.
 
 The ECO stage
 -------------
@@ -65,10 +66,25 @@ The ECO stage
 ``make eco`` is the last repair of the flow. It reads the routed database,
 extracts it in a session of its own and reads the SPEF into the slow and the
 fast corner one by one, since a SPEF read once into a session of both
-corners left the fast corner's hold 1.5 ps off sign-off's. It then gives
-every tie load a tie cell of its own, mends clock pins over 50 ps at SS, and
-repairs slew, setup, and hold at FF with a 5 ps margin. New and resized cells
-are legalized with every other cell locked.
+corners left the fast corner's hold 1.5 ps off sign-off's.
+
+The stage then balances the two forwarded clocks. A session of the slow
+corner alone reads each lane group's worst setup and hold slack at its
+output pins and the delay of one delay cell behind the forwarding inverter,
+and the stage takes out the cells next to the inverter that bring the two
+slacks closest. The tree stage sets these cells on placement estimates,
+before the repair after the tree buffers the scan hops of the output flops.
+In run ``closure-fourth`` ``tx_clk_b`` read +36.4 ps of setup and -0.2 ps
+of hold, and one cell out left +14.7 and +24.4 ps. The stage never adds a
+cell.
+
+Next it repairs tie fanout if a tie cell drives more than one pin (global
+placement already gives each tie load its own tie cell), mends clock pins
+over 50 ps at SS, and repairs slew, setup, and hold at FF with a 5 ps
+margin. The scan input ports ask for 15 ps more hold in this session, since
+shift times them from the mean ``scan_clk`` arrival and read them up to 7.3
+ps worse than func, and nothing after the shift hold stage repairs shift.
+New and resized cells are legalized with every other cell locked.
 
 Only the nets whose cells moved or changed, or whose pins changed, are
 routed again. The stage writes a DEF and routes those nets in a second
@@ -163,15 +179,13 @@ specification, section Floorplan).
 Known weaknesses
 ----------------
 
-* The ``core_clk`` tree misses its insertion target at SS, and its skew too.
-  The clock gate branches are slow, and the tree builder pads the register
-  root to match them (runs ``closure-second`` and ``cts-gate-split``). A
-  fifth tree meets both targets on estimates at the tree stage and waits for
-  the next layout pass (run ``cts-fifth``).
-* Tie cells get their own tie for each load only in the ECO stage, on the
-  routed database, which costs about 230 rerouted nets. The repair belongs
-  before placement, and moves there with the next pass that lays out the
-  design again.
+* The forwarded clocks' delay cells are set at the tree stage, before the
+  scan hop buffers change the output flops' clock-to-output, so the ECO
+  stage corrects them on the extracted wires. It can only take cells out.
+  The balance belongs after the repair that follows the tree.
+* The flow repairs shift hold only in the shift hold stage, on placement
+  estimates. Global routing and the ECO stage repair func alone, and the
+  ECO's extra margin on the scan inputs stands in for shift there.
 * The ECO stage splices the router's shapes back one path a shape, so a
   rerouted net's wire is not encoded as the router wrote it. The wire path
   iterator leaves patches out, which cost the closing run of run
@@ -192,7 +206,10 @@ Known weaknesses
   7.0 ps apart. The shift hold repair asks the port paths for 15 ps more.
 * The receive trees are balanced trees, not the single level to the capture
   column that the plan gives. Three buffers on each receive lane bit, added
-  before hold repair, make up for their latency.
+  before hold repair, make up for their latency in func. The shift hold
+  stage adds whole cells to every bit of a lane until its shift hold meets
+  10 ps, since shift times the lanes from the mean ``scan_clk`` arrival: 8
+  or 9 cells a bit in run ``closure-fourth``.
 * The rtl check proves the running disparity of the transmit lanes only by
   its random runs, since synthesis merges bit 0 of two registers behind it.
   In run ``route-second``, bit 3 of six lanes never changed in those runs,
