@@ -96,8 +96,8 @@ if {$shared_ties} {
   remove_idle_ties
 }
 
-# Take a delay cell out of the forwarded clock, joining its output pins to its input net. The cells stand
-# beside their inverter, so the joined net stays short.
+# Take a delay cell out of a lane, joining its output pins to its input net, which is then no longer than
+# the two nets it replaces.
 proc bypass_cell {inst} {
   set input [[$inst findITerm A] getNet]
   set output [output_net $inst]
@@ -111,16 +111,17 @@ proc bypass_cell {inst} {
   odb::dbNet_destroy $output
 }
 
-# Balance the forwarded clocks on the extracted wires, in a session of the slow corner alone
-set ::env(ECO_FORWARD_DB) $build_dir/6_4_route.odb
-set ::env(ECO_FORWARD_SPEF) $build_dir/6_4_route.spef
-set ::env(ECO_FORWARD_RESULT) $build_dir/6_5_eco.forward
-exec [info nameofexecutable] -no_init -exit flow/eco_forward.tcl >@ stdout 2>@ stderr
-set handle [open $build_dir/6_5_eco.forward]
+# Balance the forwarded clocks and trim late receive bits on the extracted wires, in a session of the slow
+# corner alone
+set ::env(ECO_LANES_DB) $build_dir/6_4_route.odb
+set ::env(ECO_LANES_SPEF) $build_dir/6_4_route.spef
+set ::env(ECO_LANES_RESULT) $build_dir/6_5_eco.lanes
+exec [info nameofexecutable] -no_init -exit flow/eco_lanes.tcl >@ stdout 2>@ stderr
+set handle [open $build_dir/6_5_eco.lanes]
 foreach line [split [string trim [read $handle]] \n] {
   foreach name [lrange $line 2 end] {
     bypass_cell [[block] findInst $name]
-    puts "ECO: $name taken out of tx_clk_[lindex $line 0]"
+    puts "ECO: $name taken out of [lindex $line 0]"
   }
 }
 close $handle

@@ -100,7 +100,7 @@ detail_route: global_route
 # in a session that holds every other net as special wiring.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl flow/eco_forward.tcl \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl flow/eco_lanes.tcl \
 	    flow/extract.tcl flow/extraction.tcl \
 	    flow/clock_pins.tcl $(FLOW_COMMON) \
 	    constraints/func.sdc \
