@@ -31,8 +31,8 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
        detailed routing
    * - ``make eco``
      - the last repair, on the extracted wires of the routed database: the
-       forwarded clocks' delay cells, clock pin mending, slew, setup and
-       hold, with only the changed nets rerouted
+       lanes' delay cells, clock pin mending, slew, setup and hold, with
+       only the changed nets rerouted
    * - ``make final``
      - fill, and the final database with its netlist, DEF and SPEF
    * - ``make gds``, ``make views``
@@ -77,6 +77,14 @@ before the repair after the tree buffers the scan hops of the output flops.
 In run ``closure-fourth`` ``tx_clk_b`` read +36.4 ps of setup and -0.2 ps
 of hold, and one cell out left +14.7 and +24.4 ps. The stage never adds a
 cell.
+
+The same session trims late receive bits. For each lane it takes the
+median over the 16 bits of data arrival at the capture flop less its clock
+arrival, and takes whole delay cells out of a bit that lags the median by
+more than one of its own cells. A trimmed bit still arrives no earlier than
+the median, so its hold stays above the lane's worst. The legalizer had
+scattered the nine delay cells of lane 2 bit 9, which lagged by 39.1 ps and
+spread the lane 52.6 ps against its 50 ps budget.
 
 Next it repairs tie fanout if a tie cell drives more than one pin (global
 placement already gives each tie load its own tie cell), mends clock pins
@@ -183,6 +191,10 @@ Known weaknesses
   scan hop buffers change the output flops' clock-to-output, so the ECO
   stage corrects them on the extracted wires. It can only take cells out.
   The balance belongs after the repair that follows the tree.
+* The shift hold stage places each receive bit's delay cells at its input
+  buffer and leaves them to the legalizer, which can string one bit's chain
+  out. The ECO stage trims such a bit, but a chain placed in order beside
+  its neighbours would not need it.
 * The flow repairs shift hold only in the shift hold stage, on placement
   estimates. Global routing and the ECO stage repair func alone, and the
   ECO's extra margin on the scan inputs stands in for shift there.

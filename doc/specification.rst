@@ -845,8 +845,11 @@ takes 26.5 ps more than its share and the distribution 18.8 ps more. Most of
 the distribution's excess is the branch copy, whose net spans 143 um from
 the logic band down to the receive banks on the south edge and takes 53.3 ps
 with its buffer. At global route the same run reads 361.0 ps of insertion
-and 71.0 ps of skew at SS, also estimates. The routed tree has not been
-measured yet, and a later run will time it on the extracted wires.
+and 71.0 ps of skew at SS, also estimates. On the extracted wires of the
+routed tree of run ``closure-fourth`` (``make clock-report``) it reads 324.6
+ps of insertion and 71.8 ps of skew at SS, and 231.6 and 58.0 ps at FF,
+inside both limits. The extracted wires are faster than either estimate, so
+the budget's margin for the wires was not used.
 
 Each ``rx_clk`` is built as a balanced tree over its group's capture and FIFO
 write flops. The capture flops stand in a column beside their pins.
