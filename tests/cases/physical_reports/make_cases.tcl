@@ -14,10 +14,11 @@ proc save {name} {
   odb::write_db $::db $::out/$name.odb
 }
 
-# Follow a receive pin through any buffers to the D pin of the flop that it reaches first
+# Follow a receive pin through any buffers to the D pin of the flop that it reaches first. A receive bit
+# carries its input buffer and up to 12 delay cells.
 proc capture_term {block port} {
   set net [[$block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set next ""
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
