@@ -142,8 +142,18 @@ folder gives the report lines and what followed from it.
      - 0
      - not routed
      - 
+   * - ``closure-fourth``
+     - branch ``next-pass`` to ``d268ee6``; closing run ``2af55f6``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passing
+     - +14.7 (setup met)
+     - 0.0
+     - +4.9 (FF; +6.2 at SS)
+     - 0
+     - 0
+     - 19,199.0
 
 The per-lane skew report that chip integration receives is
+``closure-fourth-lane-skew.rst`` for run ``closure-fourth``,
 ``closure-second-lane-skew.rst`` for runs ``closure-second`` and
 ``closure-third`` (both runs give the same report),
 ``closure-first-lane-skew.rst`` for run ``closure-first``,
