@@ -545,8 +545,8 @@ calendar pages of 48 channels, with the lanes skewed by 2 to 7 words. The
 worst latency is 11 core cycles against the bound of 20. It ranges from 8 to
 11 cycles with no trend by page, and lanes 3, 6 and 7 reach 11. ``make
 xoff-latency`` builds the bench, runs the measurement and prints the table
-below (run ``closure-first``, one seed). The four events whose XOFF may
-leave on any lane read 10 cycles.
+below (runs ``closure-first`` and ``closure-fourth``, one seed). The four
+events whose XOFF may leave on any lane read 10 cycles.
 
 .. list-table::
    :header-rows: 1

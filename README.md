@@ -41,7 +41,7 @@ views are marked as estimates.
 | Static IR drop | 3% per rail | 2.40% worst rail, 16.8 mV (estimate) | `closure-fourth` |
 | Electrical | Liberty's and the SDC's limits | met | `closure-fourth` |
 | Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `closure-fourth` bench |
-| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over 40 events on 3 calendar pages | `make xoff-latency`, `closure-fourth` |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over 40 events on 8 lanes and 3 calendar pages | `make xoff-latency`, `closure-fourth` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.7% of branches | `closure-fourth` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `closure-fourth` |
 | Planned size | 50,000 placed instances | 119,915 cells at 48 channels; the specification's section Size corrects the plan | `closure-fourth` |
