@@ -152,6 +152,9 @@ folder gives the report lines and what followed from it.
      - 0
      - 19,199.0
 
+Release 1.0 is commit ``dd3bd9f``, with the layout of run
+``closure-fourth``. ``release-1.0.rst`` is its release note.
+
 The per-lane skew report that chip integration receives is
 ``closure-fourth-lane-skew.rst`` for run ``closure-fourth``,
 ``closure-second-lane-skew.rst`` for runs ``closure-second`` and

@@ -17,8 +17,9 @@ of commit `2af55f6`) ended **SIGNOFF PASS**: every check of the `signoff`
 command passed, inside the frozen outline of 257.256 by 333.18 um, with
 timing met at every corner in both modes, and every check of the project's
 own passed, the `core_clk` tree among them. The RTL is frozen at commit
-`af5675f`. No release is declared yet: release 1.0 waits for its
-`signoff run --release`.
+`af5675f`. **Release 1.0** is commit `dd3bd9f`, on which
+`signoff run --release` ended SIGNOFF PASS with 29 checks passing; its note
+is `runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -93,8 +94,9 @@ the SLVT share, clock pin slew and the stand-alone hand-off constraints,
 which give the sign-off port slacks within 0.5 ps in all 120 comparisons
 (`make handoff-sdc-check`).
 
-Open: release 1.0. Its `signoff run --release` needs the figures that the
-closing run recorded, so it runs after it.
+Closed by release 1.0: the release run, `signoff run --release` on the
+closing run's build with its recorded figures, passed 29 checks, the record
+among them.
 
 `signoff/pending` is empty. `doc/flow.rst` lists the known weaknesses.
 
