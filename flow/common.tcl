@@ -84,6 +84,43 @@ proc output_net {inst} {
   return NULL
 }
 
+# Return the worst slack of some ports, in ps, on the max (setup) or min (hold) side
+proc worst_port_slack {ports side} {
+  set worst 1e30
+  foreach port $ports {
+    set worst [expr {min($worst, [get_property $port slack_$side])}]
+  }
+  return $worst
+}
+
+# Return the buffers named by a pattern on the chain of buffers that ends at a net, walking back from it,
+# the one nearest the net first
+proc delay_chain {net pattern} {
+  set cells {}
+  set inst [net_driver $net]
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $cells
+}
+
+# Return the inverter that drives a group's forwarded clock pin through its buffers
+proc forwarding_inverter {group} {
+  set net [[[block] findBTerm tx_clk_$group] getNet]
+  set buffers [delay_chain $net *]
+  if {[llength $buffers]} {
+    set net [[[lindex $buffers end] findITerm A] getNet]
+  }
+  set inverter [net_driver $net]
+  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
+    error "tx_clk_$group is not driven by an inverter"
+  }
+  return $inverter
+}
+
 # Remove tie cells that drive nothing
 proc remove_idle_ties {} {
   foreach inst [[block] getInsts] {
@@ -100,10 +137,14 @@ proc remove_idle_ties {} {
 
 # Read a mode's constraints for the flow's own timing. In shift, scan_en is left free here: OpenSTA passes
 # no clock edge through an ICG whose SE is held at 1, which would leave every gated register untimed.
+# No hold path from scan_en itself is timed then, since sign-off holds it at 1 in shift and never times
+# it. Its paths to the scan enables read -29.7 ps of hold at FF on the extracted wires of run
+# closure-fourth and hid the rest.
 proc read_mode_constraints {mode} {
   read_sdc constraints/$mode.sdc
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
   }
 }
 
@@ -124,30 +165,4 @@ proc repair_design_with_test_mode {} {
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
-}
-
-# Delay every receive lane bit by three buffers behind its input buffer. The rx trees put about 250 ps of
-# latency on the capture flops at SS, more than the lanes' 180 ps hold window covers, and hold repair stops
-# at these port paths. The same delay on all 16 bits of a lane leaves the lane's spread as it is.
-proc delay_receive_lanes {} {
-  for {set lane 0} {$lane < 8} {incr lane} {
-    for {set step 0} {$step < 3} {incr step} {
-      delay_receive_lane $lane $step
-    }
-  }
-}
-
-# Add one delay cell to each bit of a receive lane, beside its input buffer
-proc delay_receive_lane {lane step} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
-    set input_buffer NULL
-    foreach term [[$port getNet] getITerms] {
-      set input_buffer [$term getInst]
-    }
-    set box [$input_buffer getBBox]
-    insert_buffer -buffer_cell $::hold_buffer_cell -net [[output_net $input_buffer] getName] \
-      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
-  }
 }

@@ -9,6 +9,24 @@ set_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use $dont_use_cells
 
+# Place each receive lane's capture flops in a column beside its pins, in the pins' order from north to
+# south, two flop widths inside the east core edge. The legalizer then moves the cells that stood there.
+set column_x [expr {[[[block] getCoreArea] xMax] - 2 * [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set flops [get_cells "rx_lanes\[$lane\].capture.capture_q*_reg"]
+  if {[llength $flops] != 16} {
+    error "receive lane $lane has [llength $flops] capture flops, not 16"
+  }
+  foreach flop $flops {
+    set inst [sta::sta_to_db_inst $flop]
+    regexp {capture_q\[([0-9]+)\]_reg} [get_full_name $flop] -> bit
+    set pin [lindex [[[block] findBTerm "rx_lane${lane}_data\[$bit\]"] getBPins] 0]
+    $inst setLocation $column_x [[$pin getBBox] yMin]
+  }
+}
+detailed_placement
+puts "Capture columns placed at x [format %.2f [microns $column_x]] um"
+
 proc term_location {term} {
   lassign [$term getAvgXY] found x y
   if {!$found} {
@@ -106,13 +124,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Take the forwarding inverters off the root as well; each hangs beside its group's lane branches
 set forward_inverters {}
 foreach group {a b} {
-  set inverter [net_driver [[[block] findBTerm tx_clk_$group] getNet]]
-  while {$inverter ne "NULL" && [string match BUF* [[$inverter getMaster] getName]]} {
-    set inverter [net_driver [[$inverter findITerm A] getNet]]
-  }
-  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
-    error "tx_clk_$group is not driven by an inverter"
-  }
+  set inverter [forwarding_inverter $group]
   [$inverter findITerm A] disconnect
   dict set forward_inverters $group $inverter
 }
@@ -131,6 +143,30 @@ foreach port {core_clk rx_clk_a rx_clk_b scan_clk} {
 # Split the clock gates by location
 source flow/clock_gate_split.tcl
 
+# Take every sink off the receive roots, whose trees are built by hand once the core tree stands
+set receive_terms {}
+foreach group {a b} {
+  set capture {}
+  set gates {}
+  set flops {}
+  foreach term [[output_net [dict get $muxes rx_clk_$group]] getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $term
+    } elseif {[regexp {^rx_lanes\\\[([0-9])\\\]\.capture\.capture_q} [$inst getName] -> lane]} {
+      dict lappend capture $lane $term
+    } else {
+      lappend flops $term
+    }
+  }
+  foreach term [concat $gates $flops {*}[dict values $capture]] {
+    $term disconnect
+  }
+  dict set receive_terms $group [list $capture $gates $flops]
+  puts "rx_clk_$group: [llength [concat {*}[dict values $capture]]] capture flops, [llength $gates] clock gates, [llength $flops] other registers"
+}
+
 # Build the trees on their root nets, with the clock wires estimated on M5 and no sink clustering, so that
 # the H-tree drives the registers and the gate copies directly. The tree builder moves each scan mux, the
 # driver of a root net, to the middle of its tree, so the muxes go back beside their pins afterwards.
@@ -139,7 +175,7 @@ dict for {port mux} $muxes {
   dict set mux_locations $port [$mux getLocation]
 }
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets [lmap net $root_nets { $net getName }] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+clock_tree_synthesis -clk_nets [$core_root getName] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
 
 # Put the scan muxes back
 dict for {port mux} $muxes {
@@ -261,6 +297,50 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   }
 }
 
+# Drive some pins through buffers of their own, each cluster of at most the given count and span, and feed
+# the buffers from the parent net. Return the buffers' input pins.
+proc hang_clusters {terms name parent size span master} {
+  set inputs {}
+  set index 0
+  foreach cluster [split_by_location $terms $size $span] {
+    hang_branch $cluster ${name}_$index $parent $master
+    lappend inputs [[[block] findInst ${name}_${index}_clock_buffer] findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+# Move some buffer inputs from their net onto buffers of their own at their center, fed from the parent net
+proc hang_feed {inputs name parent} {
+  foreach term $inputs {
+    $term disconnect
+  }
+  hang_clusters $inputs $name $parent 8 120.0 BUFx16f_ASAP7_75t_SL
+}
+
+# Build each receive tree by hand. Each capture column hangs on a lane buffer of its own on the root net,
+# so that its clock path from the pin is the port's input buffer, the scan mux, the root buffer and that
+# one level. The root buffer is there because the mux cannot drive the lane buffers and the trunks. The
+# FIFO write registers, up to 100 um west of the pins, hang behind their clock gate copies, and the gate
+# feeds and the other registers' leaf buffers hang on trunk buffers, which keep those long wires off the
+# capture columns' root net. The capture flops are then clocked about a clock gate and a trunk ahead of the
+# rest of their group, so the sign-off configuration lists them as registers clocked apart for pin timing.
+foreach group {a b} {
+  lassign [dict get $receive_terms $group] capture gates flops
+  set root [output_net [dict get $muxes rx_clk_$group]]
+
+  # Give each capture column a lane buffer
+  dict for {lane terms} $capture {
+    hang_branch $terms rx_lane${lane}_capture $root
+  }
+
+  # Give the other registers leaf buffers of up to 16 within 40 um, and the clock gate copies feeds of up
+  # to 12 within 60 um, all on trunks
+  set leaf_inputs [hang_clusters $flops rx_${group}_registers $root 16 40.0 BUFx8_ASAP7_75t_SL]
+  lappend leaf_inputs {*}[hang_clusters $gates rx_${group}_gates $root 12 60.0 BUFx12f_ASAP7_75t_SL]
+  hang_feed $leaf_inputs rx_${group}_trunk $root
+}
+
 # Buffer each tree root behind its scan mux, now that the tree builder is done
 estimate_parasitics -placement
 dict for {port mux} $muxes {
@@ -269,7 +349,7 @@ dict for {port mux} $muxes {
 }
 detailed_placement
 
-# Time the forwarded clocks with the tree propagated, at the slow corner alone
+# Time the trees propagated, at the slow corner alone
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
@@ -293,42 +373,6 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-proc worst_port_slack {ports side} {
-  set worst 1e30
-  foreach port $ports {
-    set worst [expr {min($worst, [get_property $port slack_$side])}]
-  }
-  return $worst
-}
-
-# Add delay cells behind each forwarding inverter until its lanes' setup and hold slacks are closest.
-# They stand in for the output flops' clock-to-output, so that data reaches the pins just ahead of the clock edge.
-set delay_cell BUFx2_ASAP7_75t_L
-set step_estimate 15.0
-foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
-  set ports [get_ports [lmap lane $lanes { string cat tx_lane${lane}_data[*] }]]
-  set inverter [dict get $forward_inverters $group]
-  set step $step_estimate
-  set last_setup ""
-  for {set count 0} {$count <= 12} {incr count} {
-    set setup [worst_port_slack $ports max]
-    set hold [worst_port_slack $ports min]
-    if {$last_setup ne ""} {
-      set step [expr {max(1.0, $setup - $last_setup)}]
-    }
-    puts [format "tx_clk_%s with %d delay cells: setup slack %.1f ps, hold slack %.1f ps" $group $count $setup $hold]
-    if {$hold - $setup < $step} break
-    if {$count == 12} {
-      error "tx_clk_$group needs more than 12 delay cells"
-    }
-    set box [$inverter getBBox]
-    insert_buffer -buffer_cell $delay_cell -net [[output_net $inverter] getName] \
-      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name tx_clk_${group}_delay_$count -net_name tx_clk_${group}_delayed_$count
-    estimate_parasitics -placement
-    set last_setup $setup
-  }
-}
 detailed_placement
 check_placement -verbose
 
@@ -345,6 +389,24 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "clock pins: $slow_clock_pins above 50.0 ps at SS"
+
+# Report each receive group's capture column against the mean arrival of all its registers
+foreach group {a b} {
+  set capture {}
+  set all {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    if {$clocks ne [list rx_clk_$group] || ![get_property $pin is_register_clock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    if {[string match *.capture.capture_q* [get_full_name $pin]]} {
+      lappend capture $arrival
+    }
+  }
+  set mean [expr {[::tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts [format "rx_clk_%s: %d registers at a mean of %.1f ps, capture columns %.1f to %.1f ps at SS" $group \
+    [llength $all] $mean [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture]]
+}
 
 global_connect
 save_stage 6_1_cts

@@ -16,8 +16,63 @@ source flow/scan_chains.tcl
 estimate_parasitics -placement
 report_worst_slack -min
 
-# Delay the receive lanes, so that hold repair does not stop at their port paths
-delay_receive_lanes
+# Add one delay cell to each bit of a receive lane, beside its input buffer
+proc delay_receive_lane {lane step} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set port [[block] findBTerm "rx_lane${lane}_data\[$bit\]"]
+    set input_buffer NULL
+    foreach term [[$port getNet] getITerms] {
+      set input_buffer [$term getInst]
+    }
+    set box [$input_buffer getBBox]
+    insert_buffer -buffer_cell $::hold_buffer_cell -net [[output_net $input_buffer] getName] \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name rx_lane${lane}_bit${bit}_delay_$step -net_name rx_lane${lane}_bit${bit}_delayed_$step
+  }
+}
+
+proc receive_lane_slacks {lane} {
+  set ports [get_ports "rx_lane${lane}_data\[*\]"]
+  return [list [worst_port_slack $ports max] [worst_port_slack $ports min]]
+}
+
+# Size each receive lane's data path by whole delay cells on all 16 bits, until its worst setup and hold
+# slacks at the pins over both corners come closest. A cell takes its SS delay from setup and its FF delay
+# from hold, so a lane gains while its setup slack exceeds its hold slack by more than the SS delay. The
+# setup window pays 27 ps of uncertainty and the scan flop's setup, hold only 8 ps and its hold time, so
+# the data belongs ahead of the window's middle.
+set lanes {0 1 2 3 4 5 6 7}
+set lane_cells [lrepeat 8 0]
+set setup_step [lrepeat 8 20.0]
+set slacks [lmap lane $lanes { receive_lane_slacks $lane }]
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach lane $lanes {
+    lassign [lindex $slacks $lane] setup hold
+    if {$setup - $hold > [lindex $setup_step $lane]} {
+      delay_receive_lane $lane [lindex $lane_cells $lane]
+      lset lane_cells $lane [expr {[lindex $lane_cells $lane] + 1}]
+      incr added
+    }
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  set previous $slacks
+  set slacks [lmap lane $lanes { receive_lane_slacks $lane }]
+  foreach lane $lanes {
+    if {[lindex $slacks $lane] ne [lindex $previous $lane]} {
+      lset setup_step $lane [expr {max(1.0, [lindex $previous $lane 0] - [lindex $slacks $lane 0])}]
+    }
+  }
+}
+if {$added} {
+  error "receive lanes still gain from a delay cell after 12 a bit"
+}
+foreach lane $lanes {
+  lassign [lindex $slacks $lane] setup hold
+  puts [format "receive lane %d: %d delay cells a bit, setup slack %.1f ps, hold slack %.1f ps over SS and FF" \
+    $lane [lindex $lane_cells $lane] $setup $hold]
+}
 
 # Buffer the scan hop of each transmit lane flop beside the flop. Its QN drives the lane pin too, and after
 # the reorder by clock leaf a scan neighbour 42 um away slowed one flop's clock-to-output to 115 ps and

@@ -1,5 +1,6 @@
 # Lane delay cells on the extracted wires
 source flow/common.tcl
+source flow/lane_timing.tcl
 read_db $::env(ECO_LANES_DB)
 
 # Load the slow corner alone, since with both corners the generated clocks take a latency that mixes them
@@ -9,29 +10,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $::env(ECO_LANES_SPEF)
 
-proc worst_port_slack {ports side} {
-  set worst 1e30
-  foreach port $ports {
-    set worst [expr {min($worst, [get_property $port slack_$side])}]
-  }
-  return $worst
-}
-
-# Return a group's delay cells, walking back from its clock pin, so that the cell next to the inverter is last
-proc delay_cells {group} {
-  set cells {}
-  set inst [net_driver [[[block] findBTerm tx_clk_$group] getNet]]
-  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-    if {[string match tx_clk_${group}_delay_* [$inst getName]]} {
-      lappend cells $inst
-    }
-    set inst [net_driver [[$inst findITerm A] getNet]]
-  }
-  return $cells
-}
-
 # Return a pin's latest arrival, in ps
-proc arrival {pin} {
+proc arrival {pin context} {
   set latest {}
   foreach edge {rise fall} {
     set value [get_property [get_pins $pin] arrival_max_$edge]
@@ -40,7 +20,7 @@ proc arrival {pin} {
     }
   }
   if {$latest eq {}} {
-    error "forwarded clocks: no arrival at $pin"
+    error "$context: no arrival at $pin"
   }
   return $latest
 }
@@ -53,11 +33,11 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   set ports [get_ports [lmap lane $lanes { string cat tx_lane${lane}_data[*] }]]
   set setup [worst_port_slack $ports max]
   set hold [worst_port_slack $ports min]
-  set cells [delay_cells $group]
+  set cells [delay_chain [[[block] findBTerm tx_clk_$group] getNet] tx_clk_${group}_delay_*]
   if {![llength $cells]} {
     error "forwarded clocks: tx_clk_$group has no delay cells"
   }
-  set span [expr {[arrival [[lindex $cells 0] getName]/Y] - [arrival [[lindex $cells end] getName]/A]}]
+  set span [expr {[arrival [[lindex $cells 0] getName]/Y "forwarded clocks"] - [arrival [[lindex $cells end] getName]/A "forwarded clocks"]}]
   set cell_delay [expr {$span / [llength $cells]}]
   set count [expr {max(0, min([llength $cells], round(($setup - $hold) / (2.0 * $cell_delay))))}]
   set removed [lmap inst [lrange $cells end-[expr {$count - 1}] end] { $inst getName }]
@@ -72,46 +52,41 @@ foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   puts $result "tx_clk_$group $count $removed"
 }
 
-# Return a receive bit's delay cells, walking back from its capture flop, the one next to the flop first
-proc receive_delay_cells {lane bit} {
-  set cells {}
-  set flop [sta::sta_to_db_inst [get_cells "rx_lanes\[$lane\].capture.capture_q\[$bit\]_reg"]]
-  set inst [net_driver [[$flop findITerm D] getNet]]
-  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-    if {[string match rx_lane${lane}_bit${bit}_delay_* [$inst getName]]} {
-      lappend cells $inst
-    }
-    set inst [net_driver [[$inst findITerm A] getNet]]
-  }
-  return $cells
-}
-
 # Find the receive bits whose data arrives later than the lane's median by more than one of their own delay
 # cells, against their capture clock, and take out whole cells toward the median. The legalizer can scatter
 # one bit's chain of delay cells: in run closure-fourth bit 9 of lane 2 read 88.1 ps where the lane's other
 # bits read 35.4 to 59.8 ps, and the lane spread 52.6 ps against 50. A trimmed bit still arrives no earlier
 # than the median, so its hold stays above the lane's worst.
-for {set lane 0} {$lane < 8} {incr lane} {
-  set lags {}
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set flop "rx_lanes\[$lane\].capture.capture_q\[$bit\]_reg"
-    dict set lags $bit [expr {[arrival $flop/D] - [arrival $flop/CLK]}]
-  }
-  set sorted [lsort -real [dict values $lags]]
-  set median [expr {([lindex $sorted 7] + [lindex $sorted 8]) / 2.0}]
-  puts [format "receive lanes: lane %d spreads %.1f ps at SS, median %.1f ps" $lane \
-    [expr {[lindex $sorted end] - [lindex $sorted 0]}] $median]
-  dict for {bit lag} $lags {
-    set cells [receive_delay_cells $lane $bit]
-    if {[llength $cells] < 4} continue
-    set span [expr {[arrival [[lindex $cells 0] getName]/Y] - [arrival [[lindex $cells end] getName]/A]}]
-    set cell_delay [expr {$span / [llength $cells]}]
-    set count [expr {min([llength $cells] - 3, int(floor(($lag - $median) / $cell_delay)))}]
-    if {$count < 1} continue
-    set removed [lmap inst [lrange $cells 0 [expr {$count - 1}]] { $inst getName }]
-    puts [format "receive lanes: rx_lane%d_data\[%d\] lags %.1f ps against the median, cells of %.1f ps; %d to take out" \
-      $lane $bit [expr {$lag - $median}] $cell_delay $count]
-    puts $result "rx_lane${lane}_data\[$bit\] $count $removed"
+foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
+  foreach lane $lanes {
+    set lags {}
+    set registers {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+      try {
+        set lag [receive_lag $lane $bit rx_clk_$group]
+      } trap RECEIVE_LAG note {
+        error "receive lanes: rx_lane${lane}_data\[$bit\]: $note"
+      }
+      dict set lags $bit [expr {[dict get $lag data_late] - [dict get $lag clock_late]}]
+      dict set registers $bit [dict get $lag register]
+    }
+    set sorted [lsort -real [dict values $lags]]
+    set median [expr {([lindex $sorted 7] + [lindex $sorted 8]) / 2.0}]
+    puts [format "receive lanes: lane %d spreads %.1f ps at SS, median %.1f ps" $lane \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}] $median]
+    dict for {bit lag} $lags {
+      set flop [sta::sta_to_db_inst [get_cells [dict get $registers $bit]]]
+      set cells [delay_chain [[$flop findITerm D] getNet] rx_lane${lane}_bit${bit}_delay_*]
+      if {[llength $cells] < 4} continue
+      set span [expr {[arrival [[lindex $cells 0] getName]/Y "receive lanes"] - [arrival [[lindex $cells end] getName]/A "receive lanes"]}]
+      set cell_delay [expr {$span / [llength $cells]}]
+      set count [expr {min([llength $cells] - 3, int(floor(($lag - $median) / $cell_delay)))}]
+      if {$count < 1} continue
+      set removed [lmap inst [lrange $cells 0 [expr {$count - 1}]] { $inst getName }]
+      puts [format "receive lanes: rx_lane%d_data\[%d\] lags %.1f ps against the median, cells of %.1f ps; %d to take out" \
+        $lane $bit [expr {$lag - $median}] $cell_delay $count]
+      puts $result "rx_lane${lane}_data\[$bit\] $count $removed"
+    }
   }
 }
 close $result

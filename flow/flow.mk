@@ -83,9 +83,17 @@ shift_hold: cts_repair
 	  -- $(OPENROAD) flow/shift_hold.tcl
 	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_2_shift REPORTED_WIRES=placement
 
-global_route: shift_hold
+# Forwarded clock delay after the last repair of the output flops, at the slow corner alone
+.PHONY: forward_clocks
+forward_clocks: shift_hold
+	@$(STAGE) forward_clocks $(OPENROAD_STAGE) \
+	  --inputs $(FLOW_BUILD)/6_2_shift.odb flow/forward_clocks.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/6_2_forward.odb \
+	  -- $(OPENROAD) flow/forward_clocks.tcl
+
+global_route: forward_clocks
 	@$(STAGE) global_route $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_2_shift.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/6_2_forward.odb flow/global_route.tcl flow/clock_pins.tcl $(FLOW_COMMON) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_3_grt.odb \
 	  -- $(OPENROAD) flow/global_route.tcl
 	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_3_grt REPORTED_WIRES=global
@@ -101,7 +109,7 @@ detail_route: global_route
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
 	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl flow/eco_lanes.tcl \
-	    flow/extract.tcl flow/extraction.tcl \
+	    flow/lane_timing.tcl flow/extract.tcl flow/extraction.tcl \
 	    flow/clock_pins.tcl $(FLOW_COMMON) \
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
@@ -161,7 +169,7 @@ VIEWS_DIR = $(FLOW_BUILD)/views
 MODEL_CORNER_slow = SS
 MODEL_CORNER_fast = FF
 
-.PHONY: gds views views-physical handoff-sdc-check handoff-sdc-case
+.PHONY: gds views views-physical handoff handoff-sdc-check handoff-sdc-case
 
 # Stream the final DEF; macros without a layout stay black boxes of their LEF
 gds: final
@@ -174,6 +182,11 @@ gds: final
 	@grep -E 'black box|GDS has|ports have' $(FLOW_BUILD)/gds.log
 
 views: views-model-slow views-model-fast views-sdc-func views-sdc-shift
+
+# Copy the small hand-off views of this build into handoff/, where sign-off compares each later build with them
+HANDOFF_VIEWS = ilkn_bridge.lef ilkn_bridge_SS.lib ilkn_bridge_FF.lib ilkn_bridge.func.sdc ilkn_bridge.shift.sdc
+handoff: views
+	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS_DIR)/$$view handoff/$$view; echo "handoff: copied $$view"; done
 
 # Write the netlists, the abstract and the extracted parasitics
 views-physical: final

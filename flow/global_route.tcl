@@ -1,7 +1,7 @@
 # Global routing
 source flow/common.tcl
 source flow/clock_pins.tcl
-read_db $build_dir/6_2_shift.odb
+read_db $build_dir/6_2_forward.odb
 read_timing_views {slow fast}
 set_parasitics
 read_repair_constraints

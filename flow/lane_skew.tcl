@@ -20,81 +20,23 @@ proc missing {direction lane bit port note} {
   incr ::problems
 }
 
-proc register_clock_pin {instance} {
-  foreach pin [instance_pins $instance] {
-    if {[get_property $pin is_register_clock]} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-# Index the register data pins once
-set data_pins {}
-foreach pin [all_registers -data_pins] {
-  dict set data_pins [get_full_name $pin] 1
-}
 set core_clock [sta::find_clock core_clk]
 
 # Measure each receive bit from its pin to the capture D, less its clock from the pin to the capture CK
 foreach {group lanes} {a {0 1 2 3} b {4 5 6 7}} {
   set clock rx_clk_$group
-  set clock_port [pin_of $clock]
   foreach lane $lanes {
     puts "lane_skew: receive lane $lane on $clock"
     for {set bit 0} {$bit < 16} {incr bit} {
       set port "rx_lane${lane}_data\[$bit\]"
-      set port_pin [pin_of $port]
-      if {$port_pin eq ""} {
-        missing rx $lane $bit $port "no such port"
+      try {
+        set lag [receive_lag $lane $bit $clock]
+      } trap RECEIVE_LAG note {
+        missing rx $lane $bit $port $note
         continue
       }
-
-      # Trace the fan-out of the port to the register D pins that it reaches first
-      set captures {}
-      foreach endpoint [get_fanout -from [get_ports $port] -endpoints_only -flat] {
-        if {[dict exists $data_pins [get_full_name $endpoint]]} {
-          lappend captures $endpoint
-        }
-      }
-      if {[llength $captures] != 1} {
-        set names [join [lmap pin $captures { get_full_name $pin }] {, }]
-        missing rx $lane $bit $port "reaches [llength $captures] register data pins[expr {$names eq "" ? "" : " ($names)"}] instead of one capture flop"
-        continue
-      }
-      set capture [lindex $captures 0]
-      set register [get_full_name [$capture instance]]
-      if {![string match "rx_lanes\\\[$lane\\\].capture.*" $register]} {
-        missing rx $lane $bit $port "lands on $register, outside rx_lanes\[$lane\].capture"
-        continue
-      }
-      set clock_pin [register_clock_pin [$capture instance]]
-      if {$clock_pin eq "" || [clock_names $clock_pin] ne $clock} {
-        missing rx $lane $bit $port "capture flop $register is not clocked by $clock alone"
-        continue
-      }
-      set edge [active_edge $clock_pin]
-      if {$edge eq ""} {
-        missing rx $lane $bit $port "capture flop $register has no clock edge that captures"
-        continue
-      }
-
-      # Take the late and the early analysis
-      set data_late [pin_arrival $capture max]
-      set data_early [pin_arrival $capture min]
-      set port_late [pin_arrival $port_pin max]
-      set port_early [pin_arrival $port_pin min]
-      set clock_late [pin_arrival $clock_pin max $edge]
-      set clock_early [pin_arrival $clock_pin min $edge]
-      set clock_source_late [pin_arrival $clock_port max $edge]
-      set clock_source_early [pin_arrival $clock_port min $edge]
-      if {"" in [list $data_late $data_early $port_late $port_early $clock_late $clock_early $clock_source_late $clock_source_early]} {
-        missing rx $lane $bit $port "no arrival at $register or at its clock pin"
-        continue
-      }
-      measured rx $lane $bit $port $register $clock \
-        [expr {$data_late - $port_late}] [expr {$data_early - $port_early}] \
-        [expr {$clock_late - $clock_source_late}] [expr {$clock_early - $clock_source_early}]
+      measured rx $lane $bit $port [dict get $lag register] $clock \
+        {*}[lmap key {data_late data_early clock_late clock_early} { dict get $lag $key }]
     }
   }
 }

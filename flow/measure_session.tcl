@@ -1,6 +1,7 @@
 # Timing session of one corner for the project's own measurements
 source flow/common.tcl
 source flow/extraction.tcl
+source flow/lane_timing.tcl
 set_thread_count [expr {[info exists ::env(MEASURE_THREADS)] ? $::env(MEASURE_THREADS) : 2}]
 
 set measure_db $::env(MEASURE_DB)
@@ -64,32 +65,6 @@ puts "measure: parasitics from $parasitics_source"
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-
-# Return a pin's arrival in ps on one side, the later (max) or earlier (min) of rise and fall,
-# or of the one transition named; empty where nothing arrives
-proc pin_arrival {pin side {transition ""}} {
-  set found {}
-  foreach edge [expr {$transition eq "" ? {rise fall} : $transition}] {
-    set value [get_property $pin arrival_${side}_$edge]
-    if {[string is double -strict $value] && abs($value) < 1e20} {
-      lappend found $value
-    }
-  }
-  if {![llength $found]} {
-    return ""
-  }
-  return [tcl::mathfunc::$side {*}$found]
-}
-
-# Return the clock edge (rise or fall) at which a register or macro clock pin acts, empty if none
-proc active_edge {pin} {
-  foreach edge [get_timing_edges -from $pin] {
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup hold}} {
-      return [[lindex [$edge timing_arcs] 0] from_edge_name]
-    }
-  }
-  return ""
-}
 
 proc instance_pins {instance} {
   set pins {}

@@ -17,12 +17,6 @@ read_timing_views $corners
 read_mode_constraints $mode
 set_parasitics
 
-# Time no path from scan_en in shift, where sign-off holds it at 1 and so never times it. Its paths to the
-# scan enables read -29.7 ps of hold at FF on the extracted wires of run closure-fourth and hid the rest.
-if {$mode eq "shift"} {
-  set_false_path -hold -from [get_ports scan_en]
-}
-
 # Estimate wires from placement or global routes, or read the extracted ones
 switch [expr {[info exists ::env(REPORT_WIRES)] ? $::env(REPORT_WIRES) : "placement"}] {
   placement { estimate_parasitics -placement }

@@ -14,58 +14,13 @@ set_dont_use $dont_use_cells
 # gates and every gated register, the transmit bank inputs among them, would go untimed.
 read_mode_constraints shift
 
-# Time no path from scan_en itself, which sign-off holds at 1 and so never times
-set_false_path -hold -from [get_ports scan_en]
-
-# Return the worst shift hold slack of a receive lane's capture flops, in ps
-proc lane_hold_slack {lane} {
-  set worst {}
-  foreach pin [get_pins "rx_lanes\[$lane\].capture.capture_q*_reg/D"] {
-    set slack [get_property $pin slack_min]
-    if {$worst eq {} || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst eq {}} {
-    error "no capture flops found on receive lane $lane"
-  }
-  return $worst
-}
-
-# Delay each receive lane by whole cells on all 16 bits until its shift hold meets the flow's 10 ps margin,
-# so that the lane keeps its spread. The shift port reference is the mean scan clock arrival, which a faster
-# core tree moves earlier than the receive trees: run next-pass-grt read -35.3 ps on all 128 capture flops.
-set hold_margin 10
+# Report the receive lanes' shift hold, which their short capture clock paths should leave well met
 estimate_parasitics -placement
-set cells 3
-set before [lmap lane {0 1 2 3 4 5 6 7} { lane_hold_slack $lane }]
-set slacks $before
-set lane_cells [lrepeat 8 $cells]
-while {[tcl::mathfunc::min {*}$slacks] < $hold_margin} {
-  if {$cells >= 12} {
-    error [format "receive lanes still read %.1f ps of shift hold with %d delay cells a bit" [tcl::mathfunc::min {*}$slacks] $cells]
-  }
-
-  # Add a cell to each lane that misses
-  for {set lane 0} {$lane < 8} {incr lane} {
-    if {[lindex $slacks $lane] < $hold_margin} {
-      delay_receive_lane $lane $cells
-      lset lane_cells $lane [expr {$cells + 1}]
-    }
-  }
-  incr cells
-  estimate_parasitics -placement
-  set slacks [lmap lane {0 1 2 3 4 5 6 7} { lane_hold_slack $lane }]
-}
+set hold_margin 10
 for {set lane 0} {$lane < 8} {incr lane} {
-  puts [format "receive lane %d: shift hold %.1f ps with 3 delay cells a bit, %.1f ps with %d" $lane \
-    [lindex $before $lane] [lindex $slacks $lane] [lindex $lane_cells $lane]]
+  puts [format "receive lane %d: shift hold slack %.1f ps at the pins" $lane \
+    [worst_port_slack [get_ports "rx_lane${lane}_data\[*\]"] min]]
 }
-
-# Keep the repair below off the receive lanes, whose 16 bits carry the same delay cells so that each lane
-# keeps its spread. The estimates read their shift hold paths about 10 ps worse than the extracted wires
-# (run route-third: -5.8 ps estimated, +4.8 ps signed off on rx_lanes[2].capture.capture_q[15]_reg/D).
-set_false_path -hold -from [get_ports rx_lane*]
 
 # Ask the other port paths for 15 ps more in this session only. The placement estimates read them too well at
 # FF: rx_credit_valid to egress.credit_in_valid_reg/D reads +14.7 ps here and -0.04 ps in sign-off, since the

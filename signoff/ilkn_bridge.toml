@@ -73,6 +73,11 @@ output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Receive capture columns, clocked ahead of their groups
+[[timing.offset]]
+name = ["rx_lanes*.capture.capture_q*"]
+reason = "the 128 capture flops time the rx_lane pins against their rx_clk pin; each lane's column takes its clock through one lane buffer beside the pins, about a clock gate and a trunk buffer ahead of the FIFO write registers up to 100 um west, so that the data window needs few delay cells"
+
 # Crossings between the receive groups and core_clk
 [[crossing]]
 scheme = "synchroniser"
