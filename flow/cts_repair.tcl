@@ -40,7 +40,11 @@ proc receive_lane_slacks {lane} {
 # slacks at the pins over both corners come closest. A cell takes its SS delay from setup and its FF delay
 # from hold, so a lane gains while its setup slack exceeds its hold slack by more than the SS delay. The
 # setup window pays 27 ps of uncertainty and the scan flop's setup, hold only 8 ps and its hold time, so
-# the data belongs ahead of the window's middle.
+# the data belongs ahead of the window's middle. Each round legalizes the new cells before it times them,
+# and the routed wires move the balance further: in run capture-first they read the lanes' setup 6 to 17
+# ps worse at SS than the legalized placement estimates, and their hold 6 to 12 ps better. So a lane takes
+# a cell only while its setup exceeds its hold by the cell's delay and that shift.
+set routed_shift 20.0
 set lanes {0 1 2 3 4 5 6 7}
 set lane_cells [lrepeat 8 0]
 set setup_step [lrepeat 8 20.0]
@@ -49,13 +53,14 @@ for {set round 0} {$round < 12} {incr round} {
   set added 0
   foreach lane $lanes {
     lassign [lindex $slacks $lane] setup hold
-    if {$setup - $hold > [lindex $setup_step $lane]} {
+    if {$setup - $hold - $routed_shift > [lindex $setup_step $lane]} {
       delay_receive_lane $lane [lindex $lane_cells $lane]
       lset lane_cells $lane [expr {[lindex $lane_cells $lane] + 1}]
       incr added
     }
   }
   if {!$added} break
+  detailed_placement
   estimate_parasitics -placement
   set previous $slacks
   set slacks [lmap lane $lanes { receive_lane_slacks $lane }]
