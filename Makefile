@@ -43,7 +43,7 @@ FINAL_DB = $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF = $(FLOW_BUILD)/6_final.spef
 MEASURE = env MEASURE_DB=$(FINAL_DB) MEASURE_SPEF=$(FINAL_SPEF) MEASURE_OUT=$(FLOW_BUILD)
 
-.PHONY: lane-skew clock-report area-report physical-reports report-cases lane-skew-cases clock-report-cases area-report-cases
+.PHONY: receive-cells lane-skew clock-report area-report physical-reports report-cases lane-skew-cases clock-report-cases area-report-cases
 
 PHYSICAL_REPORTS = lane-skew clock-report area-report
 physical-reports: $(PHYSICAL_REPORTS)
@@ -57,6 +57,12 @@ lane-skew: final
 	    || { tail -20 $(FLOW_BUILD)/lane_skew.$$corner.log; echo "lane-skew: $$corner FAILED"; exit 1; }; \
 	done
 	@python3 scripts/lane_skew.py $(FLOW_BUILD)
+
+# Count the receive delay cells and the buffers behind the capture flops; RECEIVE_CELLS_DB names another database
+receive-cells:
+	@$(OPENROAD) flow/receive_cells.tcl > $(FLOW_BUILD)/receive_cells.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/receive_cells.log; echo "receive-cells: FAILED"; exit 1; }
+	@grep '^receive cells:' $(FLOW_BUILD)/receive_cells.log
 
 # core_clk skew and insertion delay at SS and FF
 clock-report: final
@@ -106,17 +112,29 @@ stream-gds-case:
 scan-shift-case: final
 	bash tests/cases/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.order build/scan-shift-case
 
-# Rebuild every result from the sources and sign it off: the project's own checks, their failing cases, then the command.
-# The measurements are run one by one, since a failing one would stop make before the rest of physical-reports.
+# Rebuild every result from the sources and sign it off: the project's own checks and their failing cases, one by
+# one beside the command. A failing measurement would stop make before the rest of physical-reports, so each runs alone.
 OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
 OWN_CASES = report-cases stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
-signoff: final gds views
+OWN_LOG = $(FLOW_BUILD)/own_checks.log
+
+.PHONY: own-checks
+own-checks: final gds views
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_CASES); do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  echo "own checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check FAILED"; status=1; }; \
 	done; \
+	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+signoff: final gds views
+	@echo "signoff: the own checks run beside signoff run, logged in $(OWN_LOG)"
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	grep -E '^own checks:' $(OWN_LOG); \
 	exit $$status
 
 # Prove the shift hold exception on the ingress buffer's data inputs from the netlist and the kit's Liberty,

@@ -22,10 +22,13 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
      - synthesis, the frozen outline with macros, pins and keep-outs, the
        supply grid, scan replacement, placement with scan stitching by
        location, and detailed placement
-   * - ``make cts``, ``cts_repair``, ``shift_hold``
-     - the clock trees with the macro branches, the transmit lane branches
+   * - ``make cts``, ``cts_repair``, ``shift_hold``, ``forward_clocks``
+     - the core clock tree with the macro and transmit lane branches, the
+       receive trees built by hand with the capture columns beside the pins,
        and the clock pin mending; the reorder of the scan chains by clock
-       leaf and the repair after the tree; hold repair in shift mode
+       leaf, the scan hop buffers, the sizing of the receive lanes' delay
+       cells and the repair after the tree; hold repair in shift mode; the
+       forwarded clocks' delay cells, set at SS alone
    * - ``make global_route``, ``detail_route``
      - global routing with the hold, slew, clock pin and setup repairs, and
        detailed routing
@@ -38,6 +41,13 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
    * - ``make gds``, ``make views``
      - the GDS, and the hand-off netlists, abstract, SPEF, Liberty at SS and
        FF, and the stand-alone constraints of both modes
+   * - ``make handoff``
+     - copies the abstract, the two Liberty models and the stand-alone
+       constraints into ``handoff/``, which ``signoff`` compares with each
+       build
+   * - ``make receive-cells``
+     - counts the receive delay cells and the buffers behind the capture
+       flops in the final database, or in ``RECEIVE_CELLS_DB``
    * - ``make flow-image``, ``make final-image``
      - the layout pictures of the placed and the routed design
    * - ``make bench``, ``make mutants``, ``make coverage``
@@ -50,8 +60,12 @@ the content of its inputs changes. Make ``build/`` a link to a folder under
    * - ``make ci``
      - the checks that CI runs on every landing
    * - ``make signoff``
-     - rebuilds everything to GDS and the views, runs the project's own
-       checks and their failing cases, then ``signoff run``
+     - rebuilds everything to GDS and the views, then runs ``signoff run``
+       and, beside it, the project's own checks and their failing cases one
+       by one, logged in ``build/flow/own_checks.log``; it fails if either
+       fails
+   * - ``make own-checks``
+     - the project's own checks and their failing cases alone
 
 Detailed routing peaks at about 40 GB on 8 threads, so run nothing else large
 beside it on a 48 GB machine. In run ``closure-fourth`` the flow took 1 hour
@@ -68,23 +82,26 @@ extracts it in a session of its own and reads the SPEF into the slow and the
 fast corner one by one, since a SPEF read once into a session of both
 corners left the fast corner's hold 1.5 ps off sign-off's.
 
-The stage then balances the two forwarded clocks. A session of the slow
+The stage then checks the two forwarded clocks. A session of the slow
 corner alone reads each lane group's worst setup and hold slack at its
 output pins and the delay of one delay cell behind the forwarding inverter,
-and the stage takes out the cells next to the inverter that bring the two
-slacks closest. The tree stage sets these cells on placement estimates,
-before the repair after the tree buffers the scan hops of the output flops.
-In run ``closure-fourth`` ``tx_clk_b`` read +36.4 ps of setup and -0.2 ps
-of hold, and one cell out left +14.7 and +24.4 ps. The stage never adds a
-cell.
+and the stage takes out the cells next to the inverter that would bring the
+two slacks closer. The forwarded clock stage sets these cells at SS after
+the last repair of the output flops, so this should find nothing to do. In
+run ``closure-fourth``, when the tree stage still set them before the scan
+hop buffers, ``tx_clk_b`` read +36.4 ps of setup and -0.2 ps of hold, and
+one cell came out. The stage never adds a cell.
 
-The same session trims late receive bits. For each lane it takes the
-median over the 16 bits of data arrival at the capture flop less its clock
-arrival, and takes whole delay cells out of a bit that lags the median by
-more than one of its own cells. A trimmed bit still arrives no earlier than
-the median, so its hold stays above the lane's worst. The legalizer had
-scattered the nine delay cells of lane 2 bit 9, which lagged by 39.1 ps and
-spread the lane 52.6 ps against its 50 ps budget.
+The same session checks the receive bits. For each lane it takes the median
+over the 16 bits of the bit's lag, the delay from its pin to the capture
+flop's D less the delay of its ``rx_clk`` from the pin to that flop's clock
+pin, which ``make lane-skew`` measures with the same procedure. It takes
+whole delay cells out of a bit that lags the median by more than one of its
+own cells, never below three cells. A trimmed bit still arrives no earlier
+than the median, so its hold stays above the lane's worst. In run
+``closure-fourth`` the legalizer had scattered the nine delay cells of lane
+2 bit 9, which lagged by 39.1 ps and spread the lane 52.6 ps against its 50
+ps budget.
 
 Next it repairs tie fanout if a tie cell drives more than one pin (global
 placement already gives each tie load its own tie cell), mends clock pins
@@ -187,14 +204,22 @@ specification, section Floorplan).
 Known weaknesses
 ----------------
 
-* The forwarded clocks' delay cells are set at the tree stage, before the
-  scan hop buffers change the output flops' clock-to-output, so the ECO
-  stage corrects them on the extracted wires. It can only take cells out.
-  The balance belongs after the repair that follows the tree.
-* The shift hold stage places each receive bit's delay cells at its input
-  buffer and leaves them to the legalizer, which can string one bit's chain
-  out. The ECO stage trims such a bit, but a chain placed in order beside
-  its neighbours would not need it.
+* The forwarded clocks' delay comes in whole ``BUFx2`` cells of about 19 ps
+  at SS, set on placement estimates. On the routed wires each group's setup
+  and hold slacks can lie up to one cell apart, and the ECO stage can only
+  take a cell out.
+* The receive lanes' delay cells are placed at their input buffer and left
+  to the legalizer. With 3 cells a bit no chain was strung out in runs
+  ``capture-first`` and ``capture-second``, but nothing places a chain in
+  order beside its neighbours.
+* The receive lanes are sized on legalized placement estimates, with a 20
+  ps allowance for what the routed wires move, which comes from one run
+  (``capture-first``). A lane is sized in whole cells on all 16 bits, so its
+  setup and hold slacks can lie up to a cell apart.
+* The capture columns take their clock about a clock gate and a trunk buffer
+  ahead of the FIFO write registers, so the sign-off configuration lists the
+  128 capture flops as registers clocked apart for pin timing, and hold
+  repair buffers their paths into the FIFO words (``make receive-cells``).
 * The flow repairs shift hold only in the shift hold stage, on placement
   estimates. Global routing and the ECO stage repair func alone, and the
   ECO's extra margin on the scan inputs stands in for shift there.
@@ -216,12 +241,6 @@ Known weaknesses
 * The flow's own shift sessions resolve the port budgets with ``scan_en``
   held, so they place them on another register than sign-off does, 4.5 to
   7.0 ps apart. The shift hold repair asks the port paths for 15 ps more.
-* The receive trees are balanced trees, not the single level to the capture
-  column that the plan gives. Three buffers on each receive lane bit, added
-  before hold repair, make up for their latency in func. The shift hold
-  stage adds whole cells to every bit of a lane until its shift hold meets
-  10 ps, since shift times the lanes from the mean ``scan_clk`` arrival: 8
-  or 9 cells a bit in run ``closure-fourth``.
 * The rtl check proves the running disparity of the transmit lanes only by
   its random runs, since synthesis merges bit 0 of two registers behind it.
   In run ``route-second``, bit 3 of six lanes never changed in those runs,

@@ -851,8 +851,41 @@ ps of insertion and 71.8 ps of skew at SS, and 231.6 and 58.0 ps at FF,
 inside both limits. The extracted wires are faster than either estimate, so
 the budget's margin for the wires was not used.
 
-Each ``rx_clk`` is built as a balanced tree over its group's capture and FIFO
-write flops. The capture flops stand in a column beside their pins.
+Each ``rx_clk`` tree is built by hand once the core tree stands. The
+group's 64 capture flops stand in four columns beside their pins, one a
+lane, which the tree stage places two flop widths inside the east core edge
+in the order of the pins. Each column hangs on a lane buffer (``BUFx8``) of
+its own on the group's root net, so the capture clock path from the pin is
+the port's input buffer, the scan mux, the root buffer and the lane buffer.
+The root buffer is there because the mux cannot drive the four lane buffers
+and the trunks. The FIFO write registers lie up to 100 um west of the pins
+behind 68 clock gate copies. The gate feeds (``BUFx12f``, up to 12 gates
+within 60 um) and the leaf buffers of the other 80 registers (``BUFx8``, up
+to 16 within 40 um) hang on trunk buffers (``BUFx16f``), which keep those
+wires off the capture columns' root net.
+
+The capture flops therefore take their clock about a clock gate and a trunk
+ahead of the rest of their group: 112.7 to 125.0 ps against a group mean of
+212.8 ps at SS for ``rx_clk_a`` on the placed tree of run
+``capture-trials``. A column that is one feed level deeper still read 82 ps
+ahead of its group there, so no depth short of the clock gates' own keeps
+the column within the 5% of the period that ``signoff`` allows the
+registers on port paths. The sign-off configuration lists the 128 capture
+flops as registers clocked apart for pin timing instead. Hold repair buffers
+the paths from the capture flops into the FIFO words for that skew, and
+``make receive-cells`` counts those buffers.
+
+Each receive lane's data path carries whole delay cells (``BUFx2``, LVT) on
+all 16 bits beside the input buffer, so that the lane keeps its spread. The
+setup check pays 27 ps of uncertainty and the flop's setup time, the hold
+check 8 ps and its hold time, so the data belongs ahead of the middle of the
+window. The stage after the tree adds a cell to a lane while the lane's
+worst setup slack at the pins, over SS and FF, exceeds its worst hold slack
+by more than one cell's delay at SS. In run ``capture-trials`` that gave 3
+or 4 cells a bit and setup and hold slacks of 127 to 145 ps on the placement
+estimates. The short capture clock path also meets the lanes' shift hold
+without a cell of its own: the shift hold stage read +23.1 to +29.2 ps at FF
+there, and it adds nothing to the receive lanes.
 
 Each lane group's transmit output flops and its forwarding inverter hang on
 one branch buffer at the group's center, fed from one level above the
@@ -860,9 +893,12 @@ nearest leaf buffer of the ``core_clk`` tree. The branch buffer drives one buffe
 output flops and the inverter, so the forwarded clock and its data share the
 tree down to that buffer and the on-chip variation between them stays small.
 Behind the inverter, delay cells (``BUFx2``, LVT like the output flops) stand
-in for the output flops' clock-to-output. The stage adds them one at a time,
-timing the group's outputs at SS alone, until the setup and hold slacks of
-the group are closest.
+in for the output flops' clock-to-output. The forwarded clock stage adds them
+one at a time, timing the group's outputs at SS in a session of that corner
+alone, until the setup and hold slacks of the group are closest. It runs
+after the last steps that change the output flops' load or drive: the
+reorder of the scan chains by clock leaf, the scan hop buffers placed after
+it beside each output flop, and hold repair in both modes.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
