@@ -94,3 +94,24 @@ scheme = "reset"
 from = ["rst_n", "rx_rst_a_n", "rx_rst_b_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, released through the reset synchronizers of each domain"
+
+# Hand-off views, committed by make handoff from the release build
+[[rebuilt]]
+committed = "handoff/ilkn_bridge.lef"
+built = "build/flow/views/ilkn_bridge.lef"
+
+[[rebuilt]]
+committed = "handoff/ilkn_bridge_SS.lib"
+built = "build/flow/views/ilkn_bridge_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/ilkn_bridge_FF.lib"
+built = "build/flow/views/ilkn_bridge_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/ilkn_bridge.func.sdc"
+built = "build/flow/views/ilkn_bridge.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/ilkn_bridge.shift.sdc"
+built = "build/flow/views/ilkn_bridge.shift.sdc"
