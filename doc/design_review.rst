@@ -147,3 +147,67 @@ plan, S1 to S6 from a second review of the plan and the requirements.
        credit of it, otherwise to the pool, ending the borrow. Only the first
        kind makes a credit pulse.
      - flow-control model; bench run ``credits``
+
+Review of the first job after release 1.0
+-----------------------------------------
+
+The plan of release 1.1, which builds the receive capture and the forwarded
+clocks at their cause, was reviewed once against the released design's
+constraints, records and the kit's Liberty. Findings J1 to J4 come from that
+review. Release 1.1 is not yet signed off, so the runs named here are the
+passes of the work, and the closing run has still to confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Centering the receive data in the middle of its 360 ps window gives
+       away setup, which pays 27 ps of uncertainty and the scan flop's setup
+       time, against 8 ps and a smaller hold time. A lane with a 30 ps spread
+       around the middle leaves its latest bit about 98 ps of setup at SS.
+     - high
+     - Each lane is sized by whole delay cells on all 16 bits until its worst
+       setup and hold slacks over SS and FF come closest, judged by the
+       slacks, with an allowance for the routed wires.
+     - runs ``capture-first`` (98.7 ps of setup on lane 1 at SS, a miss) and
+       ``capture-second`` (130.0 ps of setup and 129.2 ps of hold at SS,
+       148.8 and 132.1 ps at FF, on the extracted wires)
+   * - J2
+     - A capture column one level behind the clock mux leads the rest of its
+       group's tree by far more than the 5% of the period that the
+       ``signoff`` clocks check allows the registers on port paths, and the
+       same skew lands on the capture flops' loads as hold repair.
+     - high
+     - The tree stage's figures decided it: a feed level above the lane
+       buffers still left the column 82 ps ahead, so the 128 capture flops
+       are listed as registers clocked apart for pin timing, and the buffers
+       behind them are counted.
+     - run ``capture-trials``; the ``signoff`` clocks check on run
+       ``capture-first``; ``make receive-cells`` on run ``capture-second``
+       (258 buffers behind the capture flops against 66, and 384 receive
+       delay cells against 1,087)
+   * - J3
+     - An exception on the receive pins' hold in shift leaves those ports
+       with setup and no hold, which the ``signoff`` constrained check
+       rejects.
+     - high
+     - No exception. The short capture clock path meets the shift hold of
+       the receive pins, and the shift hold stage adds no cell to them.
+     - runs ``capture-first`` (+37.4 to +44.0 ps at FF on the extracted
+       wires, and the constrained check passing) and ``capture-second``
+       (+32.0 to +42.4 ps at FF)
+   * - J4
+     - Scan hop buffers placed at the tree stage are lost, since the reorder
+       of the chains by clock leaf restitches every scan input.
+     - high
+     - The hop buffers stay after the reorder, and the forwarded clock delay
+       is set in a stage of its own after the last repair of the output
+       flops, at SS alone.
+     - runs ``capture-first`` and ``capture-second``: the ECO's balance
+       session took nothing out, and the transmit spread is 12.2 ps at most

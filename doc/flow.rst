@@ -209,9 +209,9 @@ Known weaknesses
   and hold slacks can lie up to one cell apart, and the ECO stage can only
   take a cell out.
 * The receive lanes' delay cells are placed at their input buffer and left
-  to the legalizer. With 3 cells a bit no chain was strung out in runs
-  ``capture-first`` and ``capture-second``, but nothing places a chain in
-  order beside its neighbours.
+  to the legalizer. The ECO stage trimmed no bit in runs ``capture-first``
+  and ``capture-second``, but nothing places a chain in order beside its
+  neighbours.
 * The receive lanes are sized on legalized placement estimates, with a 20
   ps allowance for what the routed wires move, which comes from one run
   (``capture-first``). A lane is sized in whole cells on all 16 bits, so its
@@ -228,6 +228,11 @@ Known weaknesses
   iterator leaves patches out, which cost the closing run of run
   ``closure-second`` 225 routing markers; they are now read from the raw
   wire data.
+* The ECO stage's reroute can end its six rounds with nets still in the
+  rule checker's markers, and it then saves the database as long as the
+  router's own violations lie only against its blockages. In run
+  ``capture-second`` three nets near x 100 um, y 105 to 125 um kept metal
+  spacing, end-of-line and corner spacing markers on M1 and M3.
 * The ECO stage judges corner spacing between rerouted and held nets only
   with the router's rule checker, after each round. A rule other than corner
   spacing that the router might not judge against held wiring would not be

@@ -881,11 +881,13 @@ setup check pays 27 ps of uncertainty and the flop's setup time, the hold
 check 8 ps and its hold time, so the data belongs ahead of the middle of the
 window. The stage after the tree adds a cell to a lane while the lane's
 worst setup slack at the pins, over SS and FF, exceeds its worst hold slack
-by more than one cell's delay at SS. In run ``capture-trials`` that gave 3
-or 4 cells a bit and setup and hold slacks of 127 to 145 ps on the placement
-estimates. The short capture clock path also meets the lanes' shift hold
-without a cell of its own: the shift hold stage read +23.1 to +29.2 ps at FF
-there, and it adds nothing to the receive lanes.
+by more than one cell's delay at SS and a 20 ps allowance for the routed
+wires. In run ``capture-second`` every lane took 3 cells a bit, and the
+extracted wires gave the receive pins at worst 130.0 ps of setup and 129.2
+ps of hold at SS, and 148.8 and 132.1 ps at FF. The short capture clock path
+also meets the lanes' shift hold without a cell of its own, +32.0 ps at
+worst at FF there, and the shift hold stage adds nothing to the receive
+lanes.
 
 Each lane group's transmit output flops and its forwarding inverter hang on
 one branch buffer at the group's center, fed from one level above the

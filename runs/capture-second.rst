@@ -1,0 +1,134 @@
+Run capture-second: the receive lanes sized for the routed wires
+================================================================
+
+The second full pass of the receive capture work, on commit ``3e2d6a1``, on
+8 threads. It kept the placed database and the tree stage of run
+``capture-first`` and ran every stage from the repair after the tree to the
+views again. Its one change is the sizing of the receive lanes: each round
+legalizes its new delay cells before timing them, and a lane takes a cell
+only while its setup slack exceeds its hold slack by the cell's delay and 20
+ps more, the shift that the routed wires of run ``capture-first`` showed.
+
+Cause and fix
+-------------
+
+In run ``capture-first`` five lanes took a fourth delay cell a bit. The
+sizing loop read them balanced before legalization. The legalized cells
+and the routed wires then cost lane 1 34.3 ps of setup and gave its hold
+13.0 ps, so it read 98.7 ps of setup at SS against 148.3 ps of hold. Here every lane took
+3 cells::
+
+   receive lane 1: 3 delay cells a bit, setup slack 146.5 ps, hold slack 119.9 ps over SS and FF
+   receive lane 4: 3 delay cells a bit, setup slack 134.2 ps, hold slack 136.7 ps over SS and FF
+
+On the routed database with its extracted wires, one corner a session, the
+receive pins now read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``capture-first``
+     - ``capture-second``
+   * - Worst setup at SS (ps)
+     - 98.7 (lane 1)
+     - 130.0 (lane 4)
+   * - Worst hold at SS (ps)
+     - 137.8
+     - 129.2
+   * - Worst setup at FF (ps)
+     - 135.9
+     - 148.8
+   * - Worst hold at FF (ps)
+     - 139.0
+     - 132.1
+   * - Worst shift hold at FF (ps)
+     - 37.4
+     - 32.0
+
+Stages
+------
+
+Global routing found no overflow. Detailed routing ended with 0 violations
+in 53 minutes. The stage was killed once by the memory guard, when another
+job took memory beside it, and ran again from its start. The ECO stage's
+lane session took nothing out::
+
+   forwarded clocks: tx_clk_a has 6 delay cells of 19.3 ps, setup slack 12.4 ps, hold slack 29.4 ps; 0 to take out, which leaves about 12.4 and 29.4 ps
+   forwarded clocks: tx_clk_b has 6 delay cells of 19.3 ps, setup slack 14.5 ps, hold slack 28.5 ps; 0 to take out, which leaves about 14.5 and 28.5 ps
+   receive lanes: lane 1 spreads 11.9 ps at SS, median -22.3 ps
+
+The ECO stage rerouted 65 nets, and its reroute did not converge in its six
+rounds::
+
+   ECO: round 6 left 2 routing violations and 3 corner markers, 3 nets to route again
+   ECO: after 6 rounds, 3 nets still lie in corner spacing markers or violations
+   ECO: 0 routing violations against other than the routing session's blockages
+
+The stage passes when the router's own violations lie only against the
+routing session's blockages, so it saved the database. The rule checker's
+last round still named metal spacing, end-of-line and corner spacing markers
+on M1 and M3 of three nets near x 100 um, y 105 to 125 um. The ECO took 30
+minutes, against 12 in run ``capture-first``, which rerouted in 2 rounds.
+
+Figures
+-------
+
+Each figure is from this run's final database. The lane and clock figures
+come from ``make lane-skew`` and ``make clock-report`` on the extracted
+wires, the cells from ``make area-report`` and ``make receive-cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``closure-fourth``)
+     - ``capture-second``
+   * - Standard cells
+     - 119,915
+     - 119,240
+   * - Receive delay cells
+     - 1,087
+     - 384
+   * - Buffers behind the capture flops
+     - 66
+     - 258
+   * - Utilization
+     - 51.15%
+     - 51.08%
+   * - Worst receive spread, SS and FF (ps)
+     - 41.2
+     - 12.6 (lane 1, SS)
+   * - Worst transmit spread, SS and FF (ps)
+     - 19.0
+     - 12.2 (lane 5, SS)
+   * - Transmit data against the ``tx_clk`` falling edge at SS (ps)
+     - 31.6 before to 6.0 after
+     - 12.1 before to 9.2 after
+   * - Transmit data against the ``tx_clk`` falling edge at FF (ps)
+     - 10.9 before to 5.6 after
+     - 1.3 before to 8.5 after
+   * - core_clk insertion and skew at SS (ps)
+     - 324.6 and 71.8
+     - 317.9 and 66.2
+   * - core_clk insertion and skew at FF (ps)
+     - 231.6 and 58.0
+     - 226.8 and 53.7
+   * - Stage reports after the ECO, func setup at SS and FF (ps)
+     - 
+     - +12.4 and +23.5
+   * - Stage reports after the ECO, func and shift hold at FF (ps)
+     - 
+     - +5.1 and +5.1
+   * - Detailed routing, time and peak
+     - 58 minutes, 38.5 GB
+     - 53 minutes, 39.1 GB
+
+The flow took about 1 hour 55 minutes from the floorplan to the final
+database on 8 threads, counted stage by stage, with synthesis kept.
+
+What was not checked
+--------------------
+
+This run is not a closing run. It ran no ``make signoff``, so no figure of
+power, IR drop, the bench, LVS or the record comes from it.

@@ -21,6 +21,33 @@ own passed, the `core_clk` tree among them. The RTL is frozen at commit
 `signoff run --release` ended SIGNOFF PASS with 29 checks passing; its note
 is `runs/release-1.0.rst`.
 
+## Release 1.1, in progress
+
+Release 1.1 builds the receive capture and the forwarded clocks at their
+cause, with the RTL and the bench unchanged. Each lane's capture flops stand
+in a column beside its pins on one lane buffer, the receive lanes carry 3
+delay cells a bit sized by their slacks, and the forwarded clock delay is set
+after the last repair of the output flops. Its second routed pass, run
+`capture-second` on commit `3e2d6a1`, gave these figures beside release
+1.0's. It is not a closing run, so nothing of release 1.1 is signed off yet.
+
+| Figure | Release 1.0 (`closure-fourth`) | `capture-second` |
+|---|---|---|
+| Standard cells | 119,915 | 119,240 |
+| Receive delay cells | 1,087 | 384 |
+| Buffers behind the capture flops | 66 | 258 |
+| Receive pin setup, SS and FF (ps) | | +130.0 and +148.8 |
+| Receive pin hold, SS and FF (ps) | | +129.2 and +132.1 |
+| Worst receive spread (ps) | 41.2 | 12.6 |
+| Worst transmit spread (ps) | 19.0 | 12.2 |
+| core_clk insertion and skew at SS (ps) | 324.6 and 71.8 | 317.9 and 66.2 |
+
+`runs/capture-second.rst` gives the rest and what was not checked. Still
+open for the release: the closing run (`make signoff` from a clean checkout
+of the final commit), the release run, the power, IR drop and TT figures
+that only they give, and the ECO reroute of run `capture-second`, which
+left three nets in the router checker's markers after its six rounds.
+
 ## Targets and results
 
 Figures come from run `closure-fourth` unless another run is named. Figures
@@ -74,8 +101,9 @@ flow through global placement with its floorplan and scan checks, and
 calls it. A run from a clean clone takes about 17 minutes on 8 cores.
 
 `make signoff` rebuilds everything from the sources to GDS and the views,
-runs the project's own checks and their failing cases, and then the whole
-`signoff run`. In run `closure-fourth` the flow took 1 hour 50 minutes from
+then runs the whole `signoff run` and, beside it, the project's own checks
+and their failing cases. `make handoff` copies the small hand-off views into
+`handoff/`, which `signoff run` compares with each build. In run `closure-fourth` the flow took 1 hour 50 minutes from
 synthesis to the final database on 8 threads, 58 minutes of it in detailed
 routing at a peak of 38.5 GB. The closing run kept every flow stage and view
 from the attempts before it and took 1 hour 28 minutes for the own checks
