@@ -151,6 +151,33 @@ folder gives the report lines and what followed from it.
      - 0
      - 0
      - 19,199.0
+   * - ``capture-trials``
+     - ``e4962e3``, on the placed database of ``closure-fourth``
+     - tree stages; trial 2 to global routing
+     - 0.0 (func at SS, global routes)
+     - 0.0
+     - +9.0 (func at FF, global routes)
+     - 0
+     - not routed
+     - 
+   * - ``capture-first``
+     - ``e4962e3``
+     - views, after the ECO
+     - +9.8 (func at SS); receive pins +98.7, a miss
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 19,142.1
+   * - ``capture-second``
+     - ``3e2d6a1``
+     - views, after the ECO
+     - +12.4 (func at SS); receive pins +130.0
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0 from the router; 3 nets in the rule checker's markers
+     - 19,136.0
 
 Release 1.0 is commit ``dd3bd9f``, with the layout of run
 ``closure-fourth``. ``release-1.0.rst`` is its release note.
