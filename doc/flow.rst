@@ -232,7 +232,9 @@ Known weaknesses
   rule checker's markers, and it then saves the database as long as the
   router's own violations lie only against its blockages. In run
   ``capture-second`` three nets near x 100 um, y 105 to 125 um kept metal
-  spacing, end-of-line and corner spacing markers on M1 and M3.
+  spacing, end-of-line and corner spacing markers on M1 and M3, and the
+  ``signoff`` routing check failed on three corner spacing markers beside
+  them. The stage should fail on markers left after its last round.
 * The ECO stage judges corner spacing between rerouted and held nets only
   with the router's rule checker, after each round. A rule other than corner
   spacing that the router might not judge against held wiring would not be

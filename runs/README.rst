@@ -176,7 +176,8 @@ folder gives the report lines and what followed from it.
      - 0.0
      - +5.1 (FF)
      - 0
-     - 0 from the router; 3 nets in the rule checker's markers
+     - 0 from the router; ``signoff`` routing check failed on 3 corner
+       spacing markers
      - 19,136.0
 
 Release 1.0 is commit ``dd3bd9f``, with the layout of run

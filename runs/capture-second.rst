@@ -127,8 +127,61 @@ wires, the cells from ``make area-report`` and ``make receive-cells``.
 The flow took about 1 hour 55 minutes from the floorplan to the final
 database on 8 threads, counted stage by stage, with synthesis kept.
 
+Sign-off routing: a miss
+------------------------
+
+``signoff run signoff/ilkn_bridge.toml --only drc,routing,antenna -j 6`` on
+this build failed the routing check on three corner spacing markers, all
+between nets that the ECO stage rerouted and their neighbours, in the area
+where its six rounds did not converge::
+
+   FAIL  routing      4 of 6 items passed, 1492 s
+   fail rules/Corner_Spacing/M2: 1 in .../signoff/drc/routing/violations.txt: _095483_ and net8576 at 101.405 100.647 um
+   fail rules/Corner_Spacing/M3: 2 in .../signoff/drc/routing/violations.txt: _095461_ and net10047 at 102.231 113.502 um, net10047 and net8576 at 107.199 97.566 um
+
+``_095483_`` already lay in a corner spacing marker in the ECO's second
+round. The ECO stage saves its database when the router's own violations lie
+only against the routing session's blockages, and it does not fail on the
+rule checker's markers that remain after its last round, so the miss reached
+sign-off. The fix belongs in the ECO stage: a marker that outlasts the rounds
+should fail the stage, and a marker that returns round after round needs its
+nets routed together with their neighbours, without the blockage that keeps
+them apart. This pass cannot be signed off until then.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/ilkn_bridge.toml --only timing -j 4`` on this build
+passed all eight timing checks, the clocks check with the capture flops
+listed apart among them, and the constrained check with no hold exception
+on the receive pins::
+
+   PASS  slack        42 of 42 items passed, 393 s
+   PASS  clocks       16 of 16 items passed, 978 s
+   PASS  constrained  19 of 19 items passed, 978 s
+   figures: period_ns=0.889 setup_slack_ns=0.012419 hold_slack_ns=0.00514 timed_endpoints=97527 exceptions=20 excepted_endpoints=1726 max_delays_ns=0.889 multicycles=-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF (ps)
+     - Hold SS, TT, FF (ps)
+   * - func
+     - +12.4, +19.2, +23.5
+     - +28.5, +19.2, +5.1
+   * - shift
+     - +615.9, +701.5, +748.1
+     - +32.4, +19.2, +5.1
+
+In its reports the worst receive setup path, ``rx_lanes[3].capture.capture_q[2]_reg``,
+has 131.5 ps at SS, 143.8 ps at TT and 149.7 ps at FF. The reports list only
+the worst paths of each group, so the receive pins' hold at TT was not read
+there.
+
 What was not checked
 --------------------
 
-This run is not a closing run. It ran no ``make signoff``, so no figure of
-power, IR drop, the bench, LVS or the record comes from it.
+This run is not a closing run. It ran no ``make signoff`` and only the
+timing, routing and DRC checks of ``signoff run``, so no figure of power,
+IR drop, the bench, LVS or the record comes from it.

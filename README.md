@@ -45,8 +45,11 @@ after the last repair of the output flops. Its second routed pass, run
 `runs/capture-second.rst` gives the rest and what was not checked. Still
 open for the release: the closing run (`make signoff` from a clean checkout
 of the final commit), the release run, the power, IR drop and TT figures
-that only they give, and the ECO reroute of run `capture-second`, which
-left three nets in the router checker's markers after its six rounds.
+that only they give, and the ECO reroute of run `capture-second`. It left
+three nets in the rule checker's markers after its six rounds, and
+`signoff run --only drc,routing` then failed its routing check on three
+corner spacing markers there. The timing checks of `signoff run` passed on
+that build.
 
 ## Targets and results
 
