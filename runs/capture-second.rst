@@ -9,6 +9,10 @@ legalizes its new delay cells before timing them, and a lane takes a cell
 only while its setup slack exceeds its hold slack by the cell's delay and 20
 ps more, the shift that the routed wires of run ``capture-first`` showed.
 
+.. image:: capture-second.png
+   :width: 350
+   :alt: Routed ilkn_bridge of run capture-second: transmit banks north, receive banks south, logic band between
+
 Cause and fix
 -------------
 
