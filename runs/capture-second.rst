@@ -143,6 +143,12 @@ where its six rounds did not converge::
    fail rules/Corner_Spacing/M2: 1 in .../signoff/drc/routing/violations.txt: _095483_ and net8576 at 101.405 100.647 um
    fail rules/Corner_Spacing/M3: 2 in .../signoff/drc/routing/violations.txt: _095461_ and net10047 at 102.231 113.502 um, net10047 and net8576 at 107.199 97.566 um
 
+The DRC deck found one of them in the GDS, and the other three DRC items
+passed::
+
+   FAIL  drc          3 of 4 items passed, 1756 s
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (102.23, 113.50) in ilkn_bridge; stock blocks have none
+
 ``_095483_`` already lay in a corner spacing marker in the ECO's second
 round. The ECO stage saves its database when the router's own violations lie
 only against the routing session's blockages, and it does not fail on the

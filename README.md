@@ -48,7 +48,7 @@ of the final commit), the release run, the power, IR drop and TT figures
 that only they give, and the ECO reroute of run `capture-second`. It left
 three nets in the rule checker's markers after its six rounds, and
 `signoff run --only drc,routing` then failed its routing check on three
-corner spacing markers there. The timing checks of `signoff run` passed on
+corner spacing markers there, one of which the DRC deck also found. The timing checks of `signoff run` passed on
 that build.
 
 ## Targets and results
