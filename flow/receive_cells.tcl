@@ -16,21 +16,17 @@ proc buffers_behind {net} {
   return $count
 }
 
-# Count the delay cells on the receive data paths
+# Count the delay cells on the receive data paths and the buffers behind the capture flops
 set delay_cells 0
-foreach inst [[block] getInsts] {
-  if {[string match rx_lane*_bit*_delay_* [$inst getName]]} {
-    incr delay_cells
-  }
-}
-
-# Count the buffers behind the capture flops
 set capture_flops 0
 set capture_buffers 0
 foreach inst [[block] getInsts] {
-  if {![string match {rx_lanes\\\[*\\\].capture.capture_q*_reg} [$inst getName]]} continue
-  incr capture_flops
-  incr capture_buffers [buffers_behind [[$inst findITerm QN] getNet]]
+  if {[string match rx_lane*_bit*_delay_* [$inst getName]]} {
+    incr delay_cells
+  } elseif {[string match {rx_lanes\\\[*\\\].capture.capture_q*_reg} [$inst getName]]} {
+    incr capture_flops
+    incr capture_buffers [buffers_behind [[$inst findITerm QN] getNet]]
+  }
 }
 if {$capture_flops != 128} {
   error "found $capture_flops capture flops in $database, not 128"
