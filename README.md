@@ -129,7 +129,9 @@ Closed by release 1.0: the release run, `signoff run --release` on the
 closing run's build with its recorded figures, passed 29 checks, the record
 among them.
 
-`signoff/pending` is empty. `doc/flow.rst` lists the known weaknesses.
+`signoff/pending` lists the two misses of run `capture-second`, the routing
+check's corner spacing markers and the DRC deck's M3.S.6 marker, which release
+1.0 does not have. `doc/flow.rst` lists the known weaknesses.
 
 ## Documents
 
