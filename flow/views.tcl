@@ -425,6 +425,61 @@ report_parasitic_annotation
 set library $views_dir/${design}_$kit_corner.lib
 write_timing_model -library_name ${design}_$kit_corner -cell_name $design $library
 
+# Sort each pin's timing groups by their header lines
+# write_timing_model gives a pin's groups in an order that changes from one build to the next (rst_n and tx_clk_a
+# between runs capture-second and closure-fifth), and sign-off compares the hand-off copy entry by entry.
+proc timing_group_key {group} {
+  set key {}
+  foreach line $group {
+    if {[regexp {^\s*(related_pin|related_output_pin|timing_type|timing_sense)\s*:} $line]} {
+      lappend key [string trim $line]
+    }
+  }
+  return [list [join $key " "] [join $group \n]]
+}
+
+proc flush_timing_groups {output_name groups_name} {
+  upvar $output_name output $groups_name groups
+  set keyed [lmap group $groups { list [timing_group_key $group] $group }]
+  foreach entry [lsort -index 0 $keyed] {
+    lappend output {*}[lindex $entry 1]
+  }
+  set groups {}
+}
+
+proc sort_timing_groups {path} {
+  set output {}
+  set groups {}
+  set group {}
+  set depth 0
+  foreach line [split [string trimright [read_text $path] \n] \n] {
+    if {$depth == 0 && ![regexp {^\s*timing\(\) \{\s*$} $line]} {
+      flush_timing_groups output groups
+      lappend output $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      lappend groups $group
+      set group {}
+    }
+  }
+  if {$depth != 0} {
+    error "$path ends inside a timing group"
+  }
+  flush_timing_groups output groups
+  set channel [open $path w]
+  puts $channel [join $output \n]
+  close $channel
+}
+
+set arcs_written [count_lines $library {*timing()*}]
+sort_timing_groups $library
+if {[count_lines $library {*timing()*}] != $arcs_written} {
+  error "sorting the timing groups of $library changed their number"
+}
+
 # Check that the model has its cell and arcs
 set arcs [count_lines $library {*timing()*}]
 set pins [count_lines $library {*pin("*}]
