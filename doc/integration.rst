@@ -406,7 +406,8 @@ timing view is written in a session of its own, one corner at a time.
    * - ``ilkn_bridge.spef``
      - parasitics extracted from the routed layout
    * - ``ilkn_bridge_SS.lib``, ``ilkn_bridge_FF.lib``
-     - timing models at SS and FF, written without the input drivers
+     - timing models at SS and FF, written without the input drivers, with
+       each pin's timing groups sorted by related pin and timing type
    * - ``ilkn_bridge.func.sdc``, ``ilkn_bridge.shift.sdc``
      - hand-off constraints of both modes
 
