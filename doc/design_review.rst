@@ -154,8 +154,9 @@ Review of the first job after release 1.0
 The plan of release 1.1, which builds the receive capture and the forwarded
 clocks at their cause, was reviewed once against the released design's
 constraints, records and the kit's Liberty. Findings J1 to J4 come from that
-review. Release 1.1 is not yet signed off, so the runs named here are the
-passes of the work, and the closing run has still to confirm them.
+review. The closing run of release 1.1, ``closure-fifth``, signed off the
+layout of run ``capture-second`` after a new ECO reroute, and confirms each
+fix below.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +177,9 @@ passes of the work, and the closing run has still to confirm them.
        setup and hold slacks over SS and FF come closest, judged by the
        slacks, with an allowance for the routed wires.
      - runs ``capture-first`` (98.7 ps of setup on lane 1 at SS, a miss) and
-       ``capture-second`` (130.0 ps of setup and 129.2 ps of hold at SS,
-       148.8 and 132.1 ps at FF, on the extracted wires)
+       ``capture-second``; closing run ``closure-fifth`` (130.0 ps of setup
+       and 129.2 ps of hold at SS, 143.0 and 131.8 ps at TT, 148.8 and 132.1
+       ps at FF, on the extracted wires)
    * - J2
      - A capture column one level behind the clock mux leads the rest of its
        group's tree by far more than the 5% of the period that the
@@ -189,9 +191,10 @@ passes of the work, and the closing run has still to confirm them.
        are listed as registers clocked apart for pin timing, and the buffers
        behind them are counted.
      - run ``capture-trials``; the ``signoff`` clocks check on run
-       ``capture-first``; ``make receive-cells`` on run ``capture-second``
-       (258 buffers behind the capture flops against 66, and 384 receive
-       delay cells against 1,087)
+       ``capture-first``; ``make receive-cells`` on runs ``capture-second``
+       and ``closure-fifth`` (258 buffers behind the capture flops against
+       66, and 384 receive delay cells against 1,087); the ``signoff``
+       clocks check passing in run ``closure-fifth``
    * - J3
      - An exception on the receive pins' hold in shift leaves those ports
        with setup and no hold, which the ``signoff`` constrained check
@@ -200,8 +203,9 @@ passes of the work, and the closing run has still to confirm them.
      - No exception. The short capture clock path meets the shift hold of
        the receive pins, and the shift hold stage adds no cell to them.
      - runs ``capture-first`` (+37.4 to +44.0 ps at FF on the extracted
-       wires, and the constrained check passing) and ``capture-second``
-       (+32.0 to +42.4 ps at FF)
+       wires, and the constrained check passing), ``capture-second``
+       (+32.0 to +42.4 ps at FF) and ``closure-fifth`` (the constrained
+       check passing, shift hold +4.5 ps at worst at FF over the design)
    * - J4
      - Scan hop buffers placed at the tree stage are lost, since the reorder
        of the chains by clock leaf restitches every scan input.
@@ -209,5 +213,6 @@ passes of the work, and the closing run has still to confirm them.
      - The hop buffers stay after the reorder, and the forwarded clock delay
        is set in a stage of its own after the last repair of the output
        flops, at SS alone.
-     - runs ``capture-first`` and ``capture-second``: the ECO's balance
-       session took nothing out, and the transmit spread is 12.2 ps at most
+     - runs ``capture-first``, ``capture-second`` and ``closure-fifth``: the
+       ECO's balance session took nothing out, and the transmit spread is
+       12.2 ps at most

@@ -214,9 +214,9 @@ Known weaknesses
   and hold slacks can lie up to one cell apart, and the ECO stage can only
   take a cell out.
 * The receive lanes' delay cells are placed at their input buffer and left
-  to the legalizer. The ECO stage trimmed no bit in runs ``capture-first``
-  and ``capture-second``, but nothing places a chain in order beside its
-  neighbours.
+  to the legalizer. The ECO stage trimmed no bit in runs ``capture-first``,
+  ``capture-second`` and ``closure-fifth``, but nothing places a chain in
+  order beside its neighbours.
 * The receive lanes are sized on legalized placement estimates, with a 20
   ps allowance for what the routed wires move, which comes from one run
   (``capture-first``). A lane is sized in whole cells on all 16 bits, so its
@@ -232,7 +232,13 @@ Known weaknesses
   the router, so even a few nets cost about as much time and memory as the
   first iteration of a full detailed route (see run ``capture-third``). The
   rule checker looks only at the boxes around the rerouted nets, while the
-  router's own count covers the whole design.
+  router's own count covers the whole design. In runs ``capture-third`` and
+  ``closure-fifth`` the first routing session stopped on DRT-1231 after
+  about 35 minutes, and the stage took 82 minutes in all.
+* When the ECO's routing session fails, the stage leaves its unrouted
+  database behind. Its retry after DRT-1231 does not guard a pin whose
+  instance has no net, which would stop the stage with a Tcl error rather
+  than a clear message.
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.

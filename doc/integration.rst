@@ -7,17 +7,17 @@ side faces east. These notes give what you need to place, supply, clock,
 reset, time and test it. The ports and registers are specified in the
 interface specification, and the design in the specification.
 
-Every figure below comes from the routed layout of run ``closure-fourth``
-unless another run is named. That run is laid out in the frozen outline of
-the specification (section Floorplan). Figures marked *(estimate)* rest on
-the typical-only SRAM timing models or on the abstract macro views, which
-give the macros' timing, power and clock pins. Take the positions from the
-abstract of the pass that you integrate.
+Every figure below comes from the routed layout of run ``closure-fifth``,
+the closing run of release 1.1, unless another run is named. That run is
+laid out in the frozen outline of the specification (section Floorplan).
+Figures marked *(estimate)* rest on the typical-only SRAM timing models or
+on the abstract macro views, which give the macros' timing, power and clock
+pins. Take the positions from the abstract of the pass that you integrate.
 
 Outline and pins
 ----------------
 
-The die of run ``closure-fourth`` is 257.256 um east-west by 333.18 um
+The die of run ``closure-fifth`` is 257.256 um east-west by 333.18 um
 north-south. The core is 252.936 by 328.86 um, 2.16 um inside the die on
 every side. Coordinates are in um from the south-west corner of the die.
 Every signal pin is an M4 rectangle of 0.144 by 0.024 um on the die edge, on
@@ -128,7 +128,7 @@ Routing over the block
 
 The block routes signals on M1 to M7. Your bus may use the M7 bands that the
 block leaves open, 10 um wide every 30 um from x = 0, over the whole height
-of the block. On the die of run ``closure-fourth`` these are the nine bands
+of the block. On the die of run ``closure-fifth`` these are the nine bands
 from x = 0, 30, 60, 90, 120, 150, 180, 210 and 240 um, each 10 um wide. The
 abstract ``ilkn_bridge.lef`` has no M7 pin or obstruction inside them, and
 the views stage refuses to write one that has. Everything of M7 outside the
@@ -154,9 +154,9 @@ horizontal straps, M1 and M2 rails, and an M5 grid over each macro.
      - 21.728 to 22.272, then every 30 um up to 231.728 to 232.272
 
 Feed every strap from your M8. The block's static IR drop in run
-``closure-fourth`` is 2.40% on VSS, its worst rail, and 2.05% on VDD
+``closure-fifth`` is 2.45% on VSS, its worst rail, and 2.33% on VDD
 *(estimate)*, against the 3% per rail that the specification gives the
-block, at the workload's power of 233.0 mW *(estimate)*. The power includes
+block, at the workload's power of 232.1 mW *(estimate)*. The power includes
 165.8 mW in the macros: their
 typical-only Liberty power plus the 6 mW for each ``fakeram_256x128`` and 3
 mW for each ``fakeregfile_128x64`` that the specification adds for their
@@ -164,7 +164,7 @@ arrays. The sign-off configuration names no feed points, so the run fed
 each rail over the whole length of its M7 straps. Feed points further apart
 than that raise the block's own drop. Your grid's drop, from the supply down
 to the straps, adds to the block's. If the chiplet holds 3% per rail in all,
-about 0.6% of VSS and 0.9% of VDD remain for your grid and the package.
+about 0.5% of VSS and 0.6% of VDD remain for your grid and the package.
 
 Clocks
 ------
@@ -199,22 +199,21 @@ Each transmit group's output flops launch on the rising edge of
 The data of a group changes within 70 ps of that falling edge at the pins.
 With a 50% duty cycle on ``core_clk`` it is stable from 70 ps after one
 falling edge to 70 ps before the next, with the rising edge of ``tx_clk`` in
-the middle. At the block's pins the data changed from 31.6 ps before to 6.0
-ps after the falling edge at SS, and from 10.9 ps before to 5.6 ps after it
-at FF (run ``closure-fourth``, per-lane skew report).
+the middle. At the block's pins the data changed from 12.1 ps before to 9.2
+ps after the falling edge at SS, and from 1.3 ps before to 8.5 ps after it
+at FF (run ``closure-fifth``, per-lane skew report).
 
 Receive data must be valid from 180 ps before to 180 ps after its group's
 ``rx_clk`` rising edge at the block's pins. The block captures it on that
 edge in a column of flops beside the pins.
 
-The latest ``core_clk`` register arrival is 324.6 ps after the pin at SS and
-231.6 ps at FF (run ``closure-fourth``, clock tree report). The arrivals at
-the registers and the macros' clock pins spread over 71.8 ps at SS and 58.0
-ps at FF *(estimate)*. At SS the spread runs from the clock pin of receive
-bank 4's RAM to the latest register, and at FF from the clock pin of the
-receive link RAM. Both corners meet the specification's targets of 350 ps
-and 80 ps. The Liberty views carry these latencies in their arcs, so balance
-your clock tree to them.
+The latest ``core_clk`` register arrival is 317.1 ps after the pin at SS and
+225.9 ps at FF (run ``closure-fifth``, clock tree report). The arrivals at
+the registers and the macros' clock pins spread over 65.3 ps at SS and 52.7
+ps at FF *(estimate)*. At both corners the spread runs from the clock pin
+of receive bank 4's RAM to the latest register. Both corners meet the
+specification's targets of 350 ps and 80 ps. The Liberty views carry these
+latencies in their arcs, so balance your clock tree to them.
 
 Port budgets
 ------------
@@ -274,7 +273,7 @@ A budget from the mean arrival counts from the register whose clock arrival
 lies nearest the mean of all the registers of that clock. The hand-off SDC
 gives it as plain input and output delays. Each budget is moved by that
 register's late arrival for ``-max`` and by its early arrival for ``-min``,
-which differ between the corners. On the layout of run ``closure-fourth``
+which differ between the corners. On the layout of run ``closure-fifth``
 the arrivals are these.
 
 .. list-table::
@@ -286,28 +285,28 @@ the arrivals are these.
      - FF early (ps)
      - FF late (ps)
    * - ``core_clk``
-     - 239.236
-     - 284.403
-     - 169.592
-     - 196.803
+     - 240.542
+     - 281.706
+     - 167.788
+     - 196.724
    * - ``rx_clk_a``
-     - 164.739
-     - 198.190
-     - 113.628
-     - 134.716
+     - 165.205
+     - 196.281
+     - 115.514
+     - 135.991
    * - ``rx_clk_b``
-     - 153.769
-     - 184.540
-     - 103.871
-     - 123.241
+     - 149.024
+     - 177.775
+     - 100.354
+     - 117.849
    * - ``scan_clk`` (shift)
-     - 312.930
-     - 367.820
-     - 201.440
-     - 232.979
+     - 312.062
+     - 366.987
+     - 201.465
+     - 233.029
 
-So at SS a fabric input has ``-max 684.403`` and ``-min 239.236`` against
-``core_clk``, and a fabric output ``-max 75.597`` and ``-min -239.236``.
+So at SS a fabric input has ``-max 681.706`` and ``-min 240.542`` against
+``core_clk``, and a fabric output ``-max 78.294`` and ``-min -240.542``.
 
 PHY
 ---
@@ -365,7 +364,7 @@ and opens every clock gate. Hold both low in functional use.
 
    * - Chain
      - Functional clock
-     - Flops (run ``closure-fourth``)
+     - Flops (run ``closure-fifth``)
    * - 0 to 5
      - ``core_clk``
      - 3,317 each
@@ -442,5 +441,5 @@ sessions with only the Liberty views, the netlist and the SPEF, and compares
 the worst setup and hold slack of every port group with a flow session that
 reads the sign-off constraints on the same layout, in both modes at SS and
 FF. It fails on any difference above 0.5 ps. On the layout of run
-``closure-fourth`` all 120 comparisons agreed, the largest difference being
+``closure-fifth`` all 120 comparisons agreed, the largest difference being
 0.001 ps.

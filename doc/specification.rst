@@ -882,9 +882,10 @@ check 8 ps and its hold time, so the data belongs ahead of the middle of the
 window. The stage after the tree adds a cell to a lane while the lane's
 worst setup slack at the pins, over SS and FF, exceeds its worst hold slack
 by more than one cell's delay at SS and a 20 ps allowance for the routed
-wires. In run ``capture-second`` every lane took 3 cells a bit, and the
-extracted wires gave the receive pins at worst 130.0 ps of setup and 129.2
-ps of hold at SS, and 148.8 and 132.1 ps at FF. The short capture clock path
+wires. In run ``capture-second`` every lane took 3 cells a bit. On the
+extracted wires of its layout, which the closing run ``closure-fifth``
+signed off, the receive pins have at worst 130.0 ps of setup and 129.2 ps
+of hold at SS, 143.0 and 131.8 ps at TT, and 148.8 and 132.1 ps at FF. The short capture clock path
 also meets the lanes' shift hold without a cell of its own, +32.0 ps at
 worst at FF there, and the shift hold stage adds nothing to the receive
 lanes.

@@ -189,11 +189,26 @@ folder gives the report lines and what followed from it.
      - 0 from the router and 0 corner markers from its rule checker;
        ``signoff`` not run
      - 
+   * - ``closure-fifth``
+     - ECO from ``1fd57df`` on the routed database of ``capture-second``;
+       closing run ``b412845``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check
+       passing
+     - +12.4 (setup met); receive pins +130.0
+     - 0.0
+     - +4.5 (FF; +28.5 at SS)
+     - 0
+     - 0
+     - 19,136.0
+
+Release 1.1 is the commit that adds ``release-1.1.rst``, with the layout of run
+``closure-fifth``. ``release-1.1.rst`` is its release note.
 
 Release 1.0 is commit ``dd3bd9f``, with the layout of run
 ``closure-fourth``. ``release-1.0.rst`` is its release note.
 
 The per-lane skew report that chip integration receives is
+``closure-fifth-lane-skew.rst`` for run ``closure-fifth``,
 ``closure-fourth-lane-skew.rst`` for run ``closure-fourth``,
 ``closure-second-lane-skew.rst`` for runs ``closure-second`` and
 ``closure-third`` (both runs give the same report),
