@@ -201,7 +201,7 @@ folder gives the report lines and what followed from it.
      - 0
      - 19,136.0
 
-Release 1.1 is the commit that adds ``release-1.1.rst``, with the layout of run
+Release 1.1 is commit ``2a20b71``, with the layout of run
 ``closure-fifth``. ``release-1.1.rst`` is its release note.
 
 Release 1.0 is commit ``dd3bd9f``, with the layout of run

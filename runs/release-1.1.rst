@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``ilkn_bridge`` is the commit that adds this note. Its layout and
+Release 1.1 of ``ilkn_bridge`` is commit ``2a20b71``. Its layout and
 views are those that the closing run ``closure-fifth`` built and signed off
 with ``make signoff`` from a clean checkout of commit ``b412845``. The
 commits between the two change only documents and run records.

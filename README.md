@@ -12,7 +12,7 @@ built in ASAP7 for an 889 ps core clock with 18 SRAM macros, in the modes
 
 <img src="runs/closure-fifth.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
 
-**Release 1.1** is the commit that adds its note,
+**Release 1.1** is commit `2a20b71`, and its note is
 `runs/release-1.1.rst`. Its closing run (run `closure-fifth`, `make signoff`
 from a clean checkout of commit `b412845`) ended **SIGNOFF PASS**: every
 check of the `signoff` command passed, inside the frozen outline of 257.256
