@@ -114,8 +114,8 @@ scan-shift-case: final
 
 # Rebuild every result from the sources and sign it off: the project's own checks and their failing cases, one by
 # one beside the command. A failing measurement would stop make before the rest of physical-reports, so each runs alone.
-OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
-OWN_CASES = report-cases stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
+OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency bringup-sweep xcheck
+OWN_CASES = report-cases stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case bringup-sweep-case xcheck-case flow-check-cases
 OWN_LOG = $(FLOW_BUILD)/own_checks.log
 
 .PHONY: own-checks
@@ -165,3 +165,33 @@ xoff-latency:
 # Show that the table script fails on broken logs
 xoff-latency-case: xoff-latency
 	bash tests/cases/xoff_latency/run.sh $(XOFF_BUILD)/xoff.log $(XOFF_BUILD)/cases
+
+# Build the bench and bring the link up from every bit offset on every lane, in four runs side by side
+SWEEP_BUILD = build/bringup-sweep
+SWEEP_RUN = $(SWEEP_BUILD)/obj/Vilkn_bridge_tb +test=bringup_sweep +period_ns=0.889
+SWEEP_LOGS = $(SWEEP_BUILD)/part0.log $(SWEEP_BUILD)/part1.log $(SWEEP_BUILD)/part2.log $(SWEEP_BUILD)/part3.log
+.PHONY: bringup-sweep bringup-sweep-case
+
+$(SWEEP_BUILD)/sweep.done: $(RTL_FILES) macros/fakeram_256x128.v macros/fakeregfile_128x64.v tb/ilkn_bench_pkg.sv tb/ilkn_bridge_tb.sv
+	@mkdir -p $(SWEEP_BUILD)
+	@rm -f $@
+	verilator --binary --timing -j 4 -Wno-fatal --top-module ilkn_bridge_tb -Mdir $(SWEEP_BUILD)/obj \
+	  $(RTL_FILES) macros/fakeram_256x128.v macros/fakeregfile_128x64.v tb/ilkn_bench_pkg.sv tb/ilkn_bridge_tb.sv \
+	  > $(SWEEP_BUILD)/build.log 2>&1 || { tail -20 $(SWEEP_BUILD)/build.log; exit 1; }
+	@echo "bringup-sweep: 67 offsets in four runs, then 64 and 4,095 blocks, a relock and a far die that ignores stop"
+	@start=$$(date +%s); \
+	$(SWEEP_RUN) +sweep_first=0 +sweep_count=17 +sweep_extra=0 > $(SWEEP_BUILD)/part0.log 2>&1 & first=$$!; \
+	$(SWEEP_RUN) +sweep_first=17 +sweep_count=17 +sweep_extra=0 > $(SWEEP_BUILD)/part1.log 2>&1 & second=$$!; \
+	$(SWEEP_RUN) +sweep_first=34 +sweep_count=17 +sweep_extra=0 > $(SWEEP_BUILD)/part2.log 2>&1 & third=$$!; \
+	$(SWEEP_RUN) +sweep_first=51 +sweep_count=16 +sweep_extra=1 > $(SWEEP_BUILD)/part3.log 2>&1 & fourth=$$!; \
+	wait $$first; wait $$second; wait $$third; wait $$fourth; \
+	echo "bringup-sweep: the four runs took $$(( $$(date +%s) - start )) s side by side"
+	@touch $@
+
+bringup-sweep: $(SWEEP_BUILD)/sweep.done
+	@python3 scripts/bringup_sweep.py $(SWEEP_LOGS) > $(SWEEP_BUILD)/bringup_sweep.rst; \
+	status=$$?; cat $(SWEEP_BUILD)/bringup_sweep.rst; exit $$status
+
+# Show that the sweep report fails on broken logs
+bringup-sweep-case: $(SWEEP_BUILD)/sweep.done
+	bash tests/cases/bringup_sweep/run.sh $(SWEEP_BUILD) $(SWEEP_BUILD)/cases

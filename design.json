@@ -89,7 +89,8 @@
       "+test=far_die",
       "+test=calendar",
       "+test=overflow",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=bringup"
     ]
   },
   "spec": "doc/specification.rst",
