@@ -310,18 +310,54 @@ pointer.
 Lane lock
 ~~~~~~~~~
 
-``rx_lane`` turns the 32-bit entries into 67-bit blocks. It finds block
-boundaries by their headers. A lane is word-locked after 64 blocks in a row
-with a valid header, and searches again, moving the boundary by one bit, at
-the first invalid header while not locked. A word-locked lane loses lock when
-16 blocks of a window of 64 have invalid headers, with windows following each
-other from the lock. A word-locked lane that has not reached frame lock after
-five metaframes drops word lock and moves the boundary by one bit, because
-unscrambled data can hold a false word lock.
+``rx_lane`` turns the 32-bit entries into 67-bit blocks. It finds the block
+boundary from the sync word. While a lane is not word-locked, it compares the
+67 bits that start at every bit offset with the sync block, in both polarities:
+the sync word with the control header and bit 66 clear, or the inverted sync
+word with the control header and bit 66 set. At the first match the lane takes
+that boundary and is word-locked, and the sync word goes on as the lane's first
+word. A word-locked lane loses word lock when 16 blocks of a window of 64 have
+invalid headers, with windows following each other from the lock.
+
+Headers alone cannot find the boundary, because the link is not scrambled.
+While the link is down the far die sends only framing words, idle control
+words and fill words. The idle control words repeat one of three values, one
+for each calendar page, and their fixed fields show a valid header at several
+false offsets. Counting an offset as the bits by which a receiver's boundary
+lies after the true one, the reference model finds such offsets at -30, -11,
+-10, -2, 7, 15 and 18 bits on lanes 0 and 4, which carry the idle control words, and at
++2 bits on the other lanes, which carry fill words. Release 1.1 searched by
+headers, one bit at a time in one direction, and each false offset on the way
+held the lane for five metaframes. The sync block cannot appear at a false
+offset of the idle stream, and in data it needs a 67-bit match, which frame
+lock then rejects unless it repeats at the metaframe spacing.
+
+The search looks at the 32 offsets that each new entry completes. It starts
+once the lane has read three entries, so that every bit it compares has been
+received.
 
 A word-locked lane is frame-locked after four sync words in a row at the
-metaframe spacing, and loses frame lock after four missed sync words in a row,
-or with word lock. The lane checks the CRC32 of each diagnostic word against
+metaframe spacing, the one that gave word lock being the first. It loses
+frame lock after four missed sync words in a row, or with word lock, and then
+keeps word lock and waits for the next sync word at its boundary. A lane that
+misses a sync word before it is frame-locked drops word lock and searches
+again. A word-locked lane that has not reached frame lock after five
+metaframes also drops word lock, which ends a word lock kept through a frame
+lock loss at a boundary that has since moved.
+
+A lane therefore reaches frame lock at the fourth sync word after its search
+starts. Counted from the first block boundary at its pins after the later
+release of ``rst_n`` and its group's reset, that is within
+``4 * METAFRAME_LENGTH + 8`` blocks. The 8 blocks cover the start of the
+crossing FIFO, the three entries before the search and a sync word that
+begins before the search and is missed. The link comes up at the next sync
+row after the last lane's frame lock, within ``5 * METAFRAME_LENGTH + 16``
+blocks of the last lane's first block boundary, which adds one metaframe and
+the lane skew. At the default 2,048 blocks these bounds are 4.004 and 5.008
+metaframes against targets of 6 and 7. The testbench guide, section Runs,
+names the bring-up run and the bring-up sweep that check them.
+
+The lane checks the CRC32 of each diagnostic word against
 its own CRC32 of the previous metaframe and reports a mismatch as a CRC32
 error, from the second metaframe after frame lock. A CRC32 error is a
 diagnostic and does not drop lock.

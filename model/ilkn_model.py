@@ -325,6 +325,50 @@ def receive_lanes(lane_samples, metaframe_length=METAFRAME_LENGTH):
     return words, errors
 
 
+# Lane lock
+SYNC_BLOCKS = (HEADER_CONTROL << 64 | SYNC_WORD, 1 << 66 | HEADER_CONTROL << 64 | (SYNC_WORD ^ MASK64))
+
+
+def lane_bits(blocks):
+    """Return a lane's blocks as a string of bits in the order sent, bit 0 of the first block first."""
+    return "".join(format(block, "067b")[::-1] for block in blocks)
+
+
+def sync_offsets(bits):
+    """Return every bit offset at which a whole sync block, plain or inverted, starts."""
+    offsets = []
+    for block in SYNC_BLOCKS:
+        pattern = format(block, "067b")[::-1]
+        found = bits.find(pattern)
+        while found >= 0:
+            offsets.append(found)
+            found = bits.find(pattern, found + 1)
+    return sorted(offsets)
+
+
+def header_search_holds(bits, offset, lock_blocks=64, loss_errors=16):
+    """Follow the header search that release 1.1 used at one bit offset from the first block boundary.
+
+    Return the block at which it would take word lock, or None, and whether that lock would last to the end
+    of the bits. The lane locks after lock_blocks valid headers in a row and loses the lock at loss_errors
+    invalid headers in a window of 64 blocks.
+    """
+    start = offset % 67
+    headers = [bits[position + 64:position + 66] in ("10", "01") for position in range(start, len(bits) - 66, 67)]
+    run = 0
+    for index, good in enumerate(headers):
+        run = run + 1 if good else 0
+        if run == lock_blocks:
+            locked = index
+            break
+    else:
+        return None, False
+    for window in range(locked + 1, len(headers), 64):
+        if headers[window:window + 64].count(False) >= loss_errors:
+            return locked, False
+    return locked, True
+
+
 # Transmit credits
 class TransmitCredits:
     """Call the events of a cycle, then step(), which returns that cycle's tx_credit_channel or None."""

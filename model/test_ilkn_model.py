@@ -267,6 +267,52 @@ def test_bad_header_on_control_word_is_caught_by_crc24():
     assert path.crc24_count == 1
 
 
+def idle_lanes(metaframes, metaframe_length=2048):
+    lanes = model.TransmitLanes(model.stream_words([], stop=True), metaframe_length)
+    rows = [lanes.next_row() for _ in range(metaframes * metaframe_length)]
+    return [model.lane_bits([blocks[lane] for _, blocks in rows]) for lane in range(8)]
+
+
+def test_header_search_holds_false_offsets_on_idle_lanes():
+    # While the link is down the lanes carry idle control words and fill words only. Lanes 0 and 4 carry
+    # the control words, the other lanes fill words alone.
+    bits = idle_lanes(2)
+    held = {lane: [offset for offset in range(-33, 34) if offset and model.header_search_holds(bits[lane], offset)[1]]
+            for lane in range(8)}
+    print(f"header search: false offsets held on idle lanes: {held}")
+    for lane in (0, 4):
+        assert {-2, -10, -11} <= set(held[lane])
+    assert all(held[lane] for lane in range(8))
+
+    # At the true boundary the header search locks at once and holds
+    assert all(model.header_search_holds(bits[lane], 0) == (63, True) for lane in range(8))
+
+
+def test_sync_search_finds_only_true_boundaries():
+    # Idle lanes
+    for lane, bits in enumerate(idle_lanes(3)):
+        assert model.sync_offsets(bits) == [0, 67 * 2048, 2 * 67 * 2048], f"lane {lane}"
+
+    # Loaded lanes, both polarities of the sync block among them
+    generator = random.Random(9)
+    packets = [(generator.randrange(47), generator.randbytes(generator.randint(1, 512))) for _ in range(200)]
+    rows, _ = transmit(packets, 640)
+    polarities = set()
+    for lane in range(8):
+        blocks = [blocks[lane] for _, blocks in rows]
+        offsets = model.sync_offsets(model.lane_bits(blocks))
+        assert offsets == [67 * row for row in range(0, 640, 64)], f"lane {lane}"
+        polarities |= {blocks[row] >> 66 for row in range(0, 640, 64)}
+    assert polarities == {0, 1}
+
+
+def test_sync_search_fails_on_a_damaged_sync_block():
+    bits = idle_lanes(1, 64)[0]
+    damaged = bits[:5] + ("1" if bits[5] == "0" else "0") + bits[6:]
+    assert model.sync_offsets(bits) == [0]
+    assert model.sync_offsets(damaged) == []
+
+
 def test_control_word_spacing():
     packets = [(0, bytes(16)), (1, bytes(40)), (2, bytes(256))]
     stream = model.stream_words(model.schedule(packets))

@@ -42,8 +42,7 @@ module rx_lane
     return crc32_word(state, 64'h0);
   endfunction
 
-  // Lock thresholds in blocks
-  localparam int LOCK_BLOCKS = 64;
+  // Lock loss threshold in blocks of a window of 64
   localparam int LOSS_ERRORS = 16;
 
   // Metaframes without frame lock before a new search
@@ -120,10 +119,13 @@ module rx_lane
   logic [6:0]  offset_q;
   logic [97:0] window;
   logic        block_complete;
-  logic        slip;
   logic [6:0]  offset_step;
   logic        block_valid_q;
   logic [66:0] block_q;
+  logic        primed_q;
+  logic        sync_found;
+  logic [4:0]  sync_offset;
+  logic        word_locked_q;
 
   assign window         = {entry_q, gearbox_bits_q};
   assign block_complete = entry_valid_q && (offset_q[6:5] == 2'b00);
@@ -137,57 +139,94 @@ module rx_lane
       offset_step = -7'd32;
   end
 
+  // A sync block found at sync_offset sets the boundary 67 bits later, which is 35 bits into the
+  // next window, and goes on as the lane's first block.
   always_ff @(posedge clock) begin
     if (reset || !running) begin
       offset_q      <= 7'd66;
       block_valid_q <= 1'b0;
+      primed_q      <= 1'b0;
     end else begin
-      offset_q      <= offset_q + offset_step + {6'd0, slip};
-      block_valid_q <= block_complete;
+      if (sync_found)
+        offset_q <= {2'b00, sync_offset} + 7'd35;
+      else
+        offset_q <= offset_q + offset_step;
+      block_valid_q <= block_complete || sync_found;
+      if (block_complete)
+        primed_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
     if (entry_valid_q)
       gearbox_bits_q <= window[97:32];
-    if (block_complete)
+    if (sync_found)
+      block_q <= {1'b0, HEADER_CONTROL, SYNC_WORD};
+    else if (block_complete)
       block_q <= window[{2'b00, offset_q[4:0]} +: 67];
   end
 
-  // Find the word lock, slipping one bit at each bad header. A locked lane counts bad headers in
-  // windows of 64 blocks that follow each other from the lock.
+  // Search the window for the sync block at its 32 new offsets, plain or inverted. The sync word
+  // repeats one quarter four times, so each offset joins four quarter matches and the header.
+  // primed_q holds the search until the window carries no bits from before the start.
+  localparam logic [15:0] SYNC_QUARTER = SYNC_WORD[15:0];
+
+  logic [79:0] quarter_plain;
+  logic [79:0] quarter_inverted;
+  logic [31:0] sync_match;
+  logic        searching;
+
+  assign searching = entry_valid_q && primed_q && !word_locked_q;
+
+  always_comb begin
+    for (int q = 0; q < 80; q++) begin
+      quarter_plain[q]    = (window[q +: 16] == SYNC_QUARTER);
+      quarter_inverted[q] = (window[q +: 16] == ~SYNC_QUARTER);
+    end
+    for (int o = 0; o < 32; o++) begin
+      sync_match[o] = searching && (window[o + 64 +: 2] == HEADER_CONTROL)
+                   && ((!window[o + 66] && quarter_plain[o] && quarter_plain[o + 16]
+                        && quarter_plain[o + 32] && quarter_plain[o + 48])
+                    || (window[o + 66] && quarter_inverted[o] && quarter_inverted[o + 16]
+                        && quarter_inverted[o + 32] && quarter_inverted[o + 48]));
+    end
+  end
+
+  // Take the earliest offset
+  always_comb begin
+    sync_offset = 5'd0;
+    for (int o = 31; o >= 0; o--) begin
+      if (sync_match[o])
+        sync_offset = 5'(o);
+    end
+  end
+
+  assign sync_found = |sync_match;
+
+  // Hold the word lock from the sync word. A locked lane counts bad headers in windows of 64 blocks
+  // that follow each other from the lock.
   logic        header_bad;
-  logic        word_locked_q;
-  logic [5:0]  good_count_q;
   logic [5:0]  window_count_q;
   logic [4:0]  bad_count_q;
   logic        frame_timeout;
+  logic        sync_missed;
 
   assign header_bad = (block_q[65] == block_q[64]);
-  assign slip       = (block_valid_q && !word_locked_q && header_bad) || frame_timeout;
 
   always_ff @(posedge clock) begin
     if (reset || !running) begin
       word_locked_q  <= 1'b0;
-      good_count_q   <= 6'd0;
       window_count_q <= 6'd0;
       bad_count_q    <= 5'd0;
-    end else if (frame_timeout) begin
+    end else if (word_locked_q && (frame_timeout || sync_missed)) begin
       word_locked_q <= 1'b0;
-      good_count_q  <= 6'd0;
-    end else if (block_valid_q) begin
-      if (!word_locked_q) begin
-        window_count_q <= 6'd0;
-        bad_count_q    <= 5'd0;
-        if (header_bad)
-          good_count_q <= 6'd0;
-        else if (good_count_q == 6'(LOCK_BLOCKS - 1))
-          word_locked_q <= 1'b1;
-        else
-          good_count_q <= good_count_q + 6'd1;
-      end else if (header_bad && bad_count_q == 5'(LOSS_ERRORS - 1)) begin
+    end else if (sync_found) begin
+      word_locked_q  <= 1'b1;
+      window_count_q <= 6'd0;
+      bad_count_q    <= 5'd0;
+    end else if (block_valid_q && word_locked_q) begin
+      if (header_bad && bad_count_q == 5'(LOSS_ERRORS - 1)) begin
         word_locked_q <= 1'b0;
-        good_count_q  <= 6'd0;
       end else begin
         window_count_q <= window_count_q + 6'd1;
         if (window_count_q == 6'd63)
@@ -276,6 +315,7 @@ module rx_lane
   assign word_is_sync  = (word_kind_q == KIND_SYNC);
   assign position_wrap = (position_q >= metaframe_last_q);
   assign frame_clear   = reset || !running || restart || !word_locked_q;
+  assign sync_missed   = word_valid_q && tracking_q && (position_q == 12'd0) && !word_is_sync && !frame_locked_q;
 
   always_ff @(posedge clock) begin
     if (frame_clear) begin
@@ -316,8 +356,8 @@ module rx_lane
     end
   end
 
-  // Leave a false word lock. Data is not scrambled and can show good headers at a wrong offset
-  // for a long time, so a lane without frame lock after five metaframes searches again.
+  // Leave a word lock that no longer finds sync words, such as one kept through a frame lock loss
+  // after the boundary moved. Five metaframes leave room for the three from word lock to frame lock.
   logic [11:0] timeout_position_q;
   logic [2:0]  timeout_count_q;
   logic        timeout_wrap;

@@ -94,18 +94,13 @@ module tx_lane
     end
   end
 
-  // Form the word disparity
-  logic             disparity_valid_q;
-  logic             disparity_zero_q;
-  logic             disparity_negative_q;
-  logic signed [7:0] step_plain_q;
-  logic signed [7:0] step_inverted_q;
-  logic [6:0]        word_ones;
-  logic signed [7:0] word_disparity;
+  // Count the word's ones
+  logic       disparity_valid_q;
+  logic [6:0] word_ones_q;
+  logic [6:0] word_ones;
 
-  assign word_ones      = {2'b00, quarter_ones_q[0]} + {2'b00, quarter_ones_q[1]}
-                        + {2'b00, quarter_ones_q[2]} + {2'b00, quarter_ones_q[3]};
-  assign word_disparity = $signed({word_ones, 1'b0}) - 8'sd64;
+  assign word_ones = {2'b00, quarter_ones_q[0]} + {2'b00, quarter_ones_q[1]}
+                   + {2'b00, quarter_ones_q[2]} + {2'b00, quarter_ones_q[3]};
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -114,16 +109,29 @@ module tx_lane
       disparity_valid_q <= count_valid_q;
   end
 
-  // Prepare both disparity steps. An inverted block adds the inverse word disparity and a one in
-  // bit 66, a plain block the word disparity and a zero there.
   always_ff @(posedge clock) begin
-    if (count_valid_q) begin
-      disparity_zero_q     <= (word_disparity == 8'sd0);
-      disparity_negative_q <= word_disparity[7];
-      step_plain_q         <= word_disparity - 8'sd1;
-      step_inverted_q      <= 8'sd1 - word_disparity;
-    end
+    if (count_valid_q)
+      word_ones_q <= word_ones;
   end
+
+  // Form both disparity steps from the registered count. A plain block adds the word disparity and a
+  // zero in bit 66, an inverted one the inverse and a one there. The steps are odd, so their constant
+  // bit 0 stays behind the register, which synthesis would otherwise share between them.
+  logic              disparity_zero;
+  logic              disparity_negative;
+  logic signed [8:0] twice_ones;
+  logic signed [8:0] plain_sum;
+  logic signed [8:0] inverted_sum;
+  logic signed [7:0] step_plain;
+  logic signed [7:0] step_inverted;
+
+  assign disparity_zero     = (word_ones_q == 7'd32);
+  assign disparity_negative = (word_ones_q < 7'd32);
+  assign twice_ones         = $signed({1'b0, word_ones_q, 1'b0});
+  assign plain_sum          = twice_ones - 9'sd65;
+  assign inverted_sum       = 9'sd65 - twice_ones;
+  assign step_plain         = plain_sum[7:0];
+  assign step_inverted      = inverted_sum[7:0];
 
   // Update the CRC32 from the sync word to the word before the diagnostic word
   logic [31:0] crc_q;
@@ -149,10 +157,10 @@ module tx_lane
   logic signed [8:0]  running_sum;
   logic signed [7:0]  running_next;
 
-  assign invert_next  = !disparity_zero_q && (running_q != 8'sd0)
-                     && (disparity_negative_q == running_q[7]);
+  assign invert_next  = !disparity_zero && (running_q != 8'sd0)
+                     && (disparity_negative == running_q[7]);
   assign running_sum  = {running_q[7], running_q}
-                      + (invert_next ? {step_inverted_q[7], step_inverted_q} : {step_plain_q[7], step_plain_q});
+                      + (invert_next ? {step_inverted[7], step_inverted} : {step_plain[7], step_plain});
 
   always_comb begin
     if (running_sum > 9'sd127)

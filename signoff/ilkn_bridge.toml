@@ -37,11 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after placement, so the synthesized netlist has no chains"
 
-# Synthesis merges bit 0 of the two disparity steps
-[[retimed]]
-registers = ["tx_lanes*.tx.step_inverted_q*"]
-reason = "bit 0 of step_plain_q (w - 1) and of step_inverted_q (1 - w) is always equal, so synthesis keeps one register for both; the running disparity behind it rests on the random runs"
-
 # Port budgets that the specification leaves to the implementation
 [[timing.port]]
 name = "link_*"
