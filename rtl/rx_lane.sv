@@ -167,10 +167,13 @@ module rx_lane
   end
 
   // Search the window for the sync block at its 32 new offsets, plain or inverted. The sync word
-  // repeats one quarter four times, so each offset joins four quarter matches and the header.
+  // repeats one quarter four times, so each offset joins four quarter matches and the header. A
+  // window's quarters from bit 32 up are the next window's from bit 0, so only the top 32 are new.
   // primed_q holds the search until the window carries no bits from before the start.
   localparam logic [15:0] SYNC_QUARTER = SYNC_WORD[15:0];
 
+  logic [47:0] quarter_plain_q;
+  logic [47:0] quarter_inverted_q;
   logic [79:0] quarter_plain;
   logic [79:0] quarter_inverted;
   logic [31:0] sync_match;
@@ -179,7 +182,9 @@ module rx_lane
   assign searching = entry_valid_q && primed_q && !word_locked_q;
 
   always_comb begin
-    for (int q = 0; q < 80; q++) begin
+    quarter_plain[47:0]    = quarter_plain_q;
+    quarter_inverted[47:0] = quarter_inverted_q;
+    for (int q = 48; q < 80; q++) begin
       quarter_plain[q]    = (window[q +: 16] == SYNC_QUARTER);
       quarter_inverted[q] = (window[q +: 16] == ~SYNC_QUARTER);
     end
@@ -189,6 +194,13 @@ module rx_lane
                         && quarter_plain[o + 32] && quarter_plain[o + 48])
                     || (window[o + 66] && quarter_inverted[o] && quarter_inverted[o + 16]
                         && quarter_inverted[o + 32] && quarter_inverted[o + 48]));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (entry_valid_q) begin
+      quarter_plain_q    <= quarter_plain[79:32];
+      quarter_inverted_q <= quarter_inverted[79:32];
     end
   end
 
