@@ -176,40 +176,28 @@ proc write_names {file names} {
 }
 
 # Route the changed nets in the whole database, in a session of its own, which also checks the routing and
-# saves the stage's database. The router can stop with DRT-1231 on a pin of a routed net that it rips up,
-# since it finds access points only for the pins of unrouted nets. Such a net loses its wire too, and the
-# session runs again, twice at most.
-set attempts 0
-while 1 {
-  write_db $build_dir/6_5_eco.unrouted.odb
-  write_names $build_dir/6_5_eco.nets $touched
-  set command "set -o pipefail; [info nameofexecutable] -no_init -exit flow/eco_route.tcl 2>&1 | tee $build_dir/6_5_eco.route.log"
-  if {![catch {exec bash -c $command >@ stdout 2>@ stderr} message]} break
-
-  # Find the pin without access point
-  set handle [open $build_dir/6_5_eco.route.log]
-  set pin ""
-  foreach line [split [read $handle] \n] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin
-  }
-  close $handle
-  if {$pin eq "" || $attempts == 2} {
-    error "ECO: the routing session failed: $message"
-  }
-
-  # Find its net. The router writes the instance name escaped, as the database holds it.
-  set slash [string last / $pin]
-  set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance for the pin $pin that the router named"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  puts "ECO: the router found no access point on $pin, so [$net getName] is routed again too"
-  destroy_wires [dict create [$net getName] $net]
-  dict set touched [$net getName] $net
-  incr attempts
-}
+# saves the stage's database. The session routes some routed nets again as well, for their pin access, and
+# lists every net that it routed.
+write_db $build_dir/6_5_eco.unrouted.odb
+write_names $build_dir/6_5_eco.nets $touched
+set outputs [lmap name {odb spef func.sdc shift.sdc rerouted check.boxes} { string cat $build_dir/6_5_eco. $name }]
+file delete {*}$outputs
+set log $build_dir/6_5_eco.route.log
+set command "set -o pipefail; [info nameofexecutable] -no_init -exit flow/eco_route.tcl 2>&1 | tee $log"
+set failed [catch {exec bash -c $command >@ stdout 2>@ stderr}]
 file delete $build_dir/6_5_eco.unrouted.odb
+if {$failed || ![file exists $build_dir/6_5_eco.odb]} {
+  file delete {*}$outputs
+  error "ECO: the routing session failed and left no ECO database, see $log"
+}
+
+# Take in the nets that the session routed beside the changed ones
+set handle [open $build_dir/6_5_eco.rerouted]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set touched $name [[block] findNet $name]
+}
+close $handle
+puts "ECO: [dict size $touched] nets rerouted"
 
 # Check the boxes around the rerouted nets for corner spacing, which the router's count may leave out. A
 # marker fails the stage and removes its database.
@@ -218,7 +206,7 @@ set boxes [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
 close $handle
 set markers [corner_markers $build_dir/6_5_eco.odb $boxes [dict keys $touched]]
 if {[llength $markers] > 0} {
-  file delete $build_dir/6_5_eco.odb
+  file delete {*}$outputs
   error "ECO: [llength $markers] corner spacing markers around the rerouted nets"
 }
 

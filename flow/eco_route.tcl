@@ -1,6 +1,9 @@
 # Routing of the ECO's changed nets
 source flow/common.tcl
 source flow/eco_wires.tcl
+if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+}
 read_db $build_dir/6_5_eco.unrouted.odb
 
 set handle [open $build_dir/6_5_eco.nets]
@@ -8,6 +11,24 @@ set changed {}
 foreach name [split [string trim [read $handle]] \n] {
   dict set changed $name [[block] findNet $name]
 }
+close $handle
+
+# Find the access points of every pin, which the detailed router then uses as they are
+pin_access
+
+# Route again every routed net that a router worker could take in on a pin without an access point, which
+# would stop the router with DRT-1231. Such a net ends on the pin at a routing cell boundary where a worker
+# once cut it.
+set exposed [nets_off_access $changed]
+dict for {name entry} $exposed {
+  lassign $entry net pin
+  puts "ECO route: $name ends on $pin at a routing cell boundary away from its access point, so it is routed again"
+  odb::dbWire_destroy [$net getWire]
+  dict set changed $name $net
+}
+puts "ECO route: [dict size $exposed] routed nets routed again for their pin access, [dict size $changed] nets to route"
+set handle [open $build_dir/6_5_eco.rerouted w]
+puts $handle [join [dict keys $changed] \n]
 close $handle
 
 # Give the changed nets guides. Global routing routes only the nets without wires, and the routed nets
@@ -22,7 +43,7 @@ foreach net [dict values $changed] {
 
 # Route them among every other routed net. The router keeps routed nets for its first iterations and
 # judges the new wires against all of them, corner spacing included.
-detailed_route -output_drc $build_dir/6_5_eco.drc.rpt -verbose 1
+detailed_route -no_pin_access -output_drc $build_dir/6_5_eco.drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Check the routing

@@ -182,3 +182,107 @@ proc corner_markers {db boxes nets} {
   puts "ECO: [llength $markers] corner spacing markers name a rerouted net"
   return $markers
 }
+
+# Return the index range of the grid cells whose closed span meets the span from low to high
+proc grid_span {lines low high} {
+  set first [lsearch -sorted -integer -bisect $lines $low]
+  if {$first > 0 && [lindex $lines $first] == $low} {
+    incr first -1
+  }
+  set first [expr {max($first, 0)}]
+  set last [expr {min(max([lsearch -sorted -integer -bisect $lines $high], 0), [llength $lines] - 2)}]
+  return [list $first $last]
+}
+
+# Return the routed nets, other than those given, whose wire ends on one of their pins at a boundary of the
+# global routing cells, with that pin's preferred access point not on both sides of it. The detailed router
+# takes a routed net into every worker that its wire crosses, with each pin that a wire end inside the worker
+# meets, and stops with DRT-1231 when none of that pin's access points lies inside. Workers are made of whole
+# cells. A wire that the router ended on a pin ends on an access point, but one that a worker cut at its edge
+# can end on the pin's metal at that edge, short of every access point beyond it. Only the preferred point can
+# be read here, so such a net is listed even where another access point of the pin would have served.
+proc nets_off_access {skip} {
+  set grid [[block] getGCellGrid]
+  set die [[block] getDieArea]
+  set xs [concat [$grid getGridX] [$die xMax]]
+  set ys [concat [$grid getGridY] [$die yMax]]
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+
+    # Keep the pins that reach over a cell boundary
+    set terms {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lassign [grid_span $xs [$box xMin] [$box xMax]] x1 x2
+      lassign [grid_span $ys [$box yMin] [$box yMax]] y1 y2
+      if {$x1 != $x2 || $y1 != $y2} {
+        lappend terms $term
+      }
+    }
+    if {![llength $terms]} continue
+
+    set shapes [wire_shapes [$net getWire]]
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] origin_x origin_y
+      set points [lmap point [$term getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        list [expr {$origin_x + $x}] [expr {$origin_y + $y}]
+      }]
+      foreach region [pin_contacts $term $shapes $xs $ys] {
+        lassign $region x1 y1 x2 y2
+        lassign [grid_span $xs $x1 $x2] column_first column_last
+        lassign [grid_span $ys $y1 $y2] row_first row_last
+        for {set column $column_first} {$column <= $column_last} {incr column} {
+          for {set row $row_first} {$row <= $row_last} {incr row} {
+            set held 0
+            foreach point $points {
+              lassign $point x y
+              if {$x >= [lindex $xs $column] && $x <= [lindex $xs $column+1]
+                  && $y >= [lindex $ys $row] && $y <= [lindex $ys $row+1]} {
+                set held 1
+              }
+            }
+            if {!$held} {
+              dict set found [$net getName] [list $net [$term getName]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return the pieces of cell boundary where a wire shape other than a via ends on a pin's metal. A router
+# worker leaves such an end when it cuts a wire at its edge.
+proc pin_contacts {term shapes xs ys} {
+  set contacts {}
+  foreach geometry [$term getGeometries] {
+    lassign $geometry layer rect
+    set px1 [$rect xMin]
+    set py1 [$rect yMin]
+    set px2 [$rect xMax]
+    set py2 [$rect yMax]
+    foreach shape $shapes {
+      lassign $shape type shape_layer x1 y1 x2 y2
+      if {$type ne "box" || $shape_layer ne $layer} continue
+      set low_y [expr {max($y1, $py1)}]
+      set high_y [expr {min($y2, $py2)}]
+      set low_x [expr {max($x1, $px1)}]
+      set high_x [expr {min($x2, $px2)}]
+      if {$low_x > $high_x || $low_y > $high_y} continue
+      foreach x [list $x1 $x2] {
+        if {$x >= $px1 && $x <= $px2 && [lsearch -sorted -integer $xs $x] >= 0} {
+          lappend contacts [list $x $low_y $x $high_y]
+        }
+      }
+      foreach y [list $y1 $y2] {
+        if {$y >= $py1 && $y <= $py2 && [lsearch -sorted -integer $ys $y] >= 0} {
+          lappend contacts [list $low_x $y $high_x $y]
+        }
+      }
+    }
+  }
+  return $contacts
+}
