@@ -113,16 +113,38 @@ New and resized cells are legalized with every other cell locked.
 
 Only the nets whose cells moved or changed, or whose pins changed, are
 routed again. The stage destroys their wires and routes them in a session
-of its own on the whole database. Global routing there gives guides only to
-the nets without wires, and the detailed router loads every routed net,
-keeps it for its first iterations and judges the new wires against all of
-them. The session fails on any routing violation, unrouted net or antenna
-violation, and otherwise saves the stage's database.
+of its own on the whole database. The session first runs ``pin_access``,
+which finds the access points of every connected pin, routed nets included,
+and the detailed router then takes them as they are (``detailed_route
+-no_pin_access``).
 
-The router finds access points only for the pins of nets without wires, so
-when it rips up a routed net in its later iterations it can stop with
-DRT-1231 on one of that net's pins. The stage then destroys that net's wire
-too and runs the session again, twice at most.
+The router takes each routed net into every worker that its wire crosses,
+with each pin that a wire end inside the worker meets, whether or not it
+rips the net up, and stops with DRT-1231 when none of that pin's access
+points lies inside the worker. Workers are made of whole global routing
+cells. A wire that an earlier worker cut at its edge can end on a pin's
+metal at that cell boundary, away from every access point, and a later
+worker on the other side then fails. That happened on
+``rx_queue_manager.head[254]_reg/SE`` in runs ``capture-third`` and
+``closure-fifth``. So before global routing the session lists every routed
+net whose wire ends on a pin at a cell boundary without the pin's preferred
+access point on both sides, destroys its wire and routes it with the changed
+nets. Only the preferred point can be read from the database, so a net can
+be listed although another access point would have served. The session
+writes every net that it routed to ``6_5_eco.rerouted``, and the stage
+checks them all.
+
+Global routing gives guides only to the nets without wires, and the
+detailed router loads every routed net, keeps it for its first iterations
+and judges the new wires against all of them. The router has no option to
+route some nets alone among fixed neighbours. Marking the other nets'
+wires FIXED would stop their rip-up, but they would still enter the workers
+with their pins, so it would not avoid DRT-1231. The session therefore costs about as much as
+the first iterations of a full detailed route. It fails on any routing
+violation, unrouted net or antenna violation, and otherwise saves the
+stage's database. When the session fails, the stage deletes
+``6_5_eco.unrouted.odb`` and every output of its own, and stops with an
+error that names ``6_5_eco.route.log``.
 
 Once the routing session has ended and freed its memory, the router's rule
 checker (``drt::check_drc``) looks at the boxes around the rerouted nets in
@@ -235,10 +257,11 @@ Known weaknesses
   router's own count covers the whole design. In runs ``capture-third`` and
   ``closure-fifth`` the first routing session stopped on DRT-1231 after
   about 35 minutes, and the stage took 82 minutes in all.
-* When the ECO's routing session fails, the stage leaves its unrouted
-  database behind. Its retry after DRT-1231 does not guard a pin whose
-  instance has no net, which would stop the stage with a Tcl error rather
-  than a clear message.
+* The routing session's search for nets that could meet DRT-1231 reads only
+  each pin's preferred access point, assumes that a wire which the router
+  ended inside a routing cell ends on an access point, and looks at cell
+  pins only, not at ports. It has run on a small window of the release 1.1
+  database (``tests/cases/eco_route``), not yet in a full ECO stage.
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.
