@@ -1,7 +1,7 @@
 #!/bin/bash
 # ECO routing session on a small window of the release 1.1 routed database
 set -euo pipefail
-source_db=${ECO_ROUTE_SOURCE_DB:-/var/cache/ilkn_bridge/build-close8/flow/6_4_route.odb}
+source_db=${ECO_ROUTE_SOURCE_DB:?give the routed database of release 1.1 in ECO_ROUTE_SOURCE_DB}
 work=${ECO_ROUTE_WORK:-build/eco_route_case}
 threads=${ECO_ROUTE_THREADS:-4}
 export ECO_ROUTE_THREADS=$threads
