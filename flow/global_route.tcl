@@ -64,6 +64,20 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/6_3_grt.incremental.rpt
 
+# Repair setup once more where the routes of the repaired nets moved it. In run sync-lock-first they took
+# a transmit bank read path from +0.0 to -21.6 ps at SS.
+estimate_parasitics -global_routing
+set worst_setup [sta::worst_slack -max]
+puts "setup after the incremental route [format %.2f $worst_setup] ps"
+if {$worst_setup < 0} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/6_3_grt.incremental2.rpt
+}
+
 # Check antennas on the global routes
 check_antennas -report_file $build_dir/6_3_grt.antenna.rpt
 
