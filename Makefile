@@ -11,7 +11,7 @@ include flow/flow.mk
 -include model/model.mk
 
 # Checks that CI runs on every landing
-ci: bench mutants coverage pytest xcheck flow-ci early
+ci: bench mutants coverage pytest xcheck bringup-sweep bringup-sweep-case flow-ci early
 
 lock:
 	signoff lock

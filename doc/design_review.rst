@@ -216,3 +216,79 @@ fix below.
      - runs ``capture-first``, ``capture-second`` and ``closure-fifth``: the
        ECO's balance session took nothing out, and the transmit spread is
        12.2 ps at most
+
+Review of the second job after release 1.0
+------------------------------------------
+
+The plan of release 1.2, which makes each lane lock at its true block
+boundary from any bit offset and has the running disparity proved, was
+reviewed once against the released specification, bench guide, RTL and run
+records. Findings L1 to L5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A scrambled payload breaks the saturation run, whose balanced words
+       walk each lane down to -127. Scrambled words are rarely balanced, and
+       the inversion rule then pulls the running disparity back toward zero.
+     - high
+     - The link format stays as specified. The receiver takes word lock from
+       the sync block, compared at every bit offset in both polarities
+       (specification, Lane lock).
+     - bench run ``saturation`` unchanged and passing; bench run ``bringup``
+       and ``make bringup-sweep``
+   * - L2
+     - The disparity assertion as first planned cannot pass, since the
+       running disparity stays between -127 and +64, and a rewrite that still
+       registers an odd step leaves a register that synthesis merges.
+     - high
+     - ``tx_lane`` registers the word's ones count and forms both odd steps
+       after the register, so the ``[[retimed]]`` entry is gone. The
+       saturation run asserts -127 and +64 on every lane, and +127 stays
+       listed as unreachable.
+     - the rtl check of ``signoff run`` with no ``[[retimed]]`` entry; bench
+       run ``saturation`` (+64 reached 6 to 27 times a lane, -127 held at
+       least 84 times)
+   * - L3
+     - A 67-offset sweep at 2,048 blocks is about a million cycles, beyond
+       one run's watchdog and the bench's 40 s, which gate simulation and
+       mutants repeat.
+     - high
+     - One bring-up run in the bench, its twelfth. The sweep, the 64 and
+       4,095 block cases, the relock and the far die that ignores the stop
+       bit run in ``make bringup-sweep`` outside it.
+     - the bench check with twelve runs; ``make bringup-sweep`` in
+       ``make signoff`` and CI (5,014,948 cycles, 51 s in four runs side by
+       side)
+   * - L4
+     - During the search the lanes carry only idle, fill and framing words,
+       so a loaded case never reaches an unaligned receiver in loopback, and
+       the false offsets are more than the one named first.
+     - high
+     - The mechanism is stated with its offsets (specification, Lane lock).
+       The idle case binds, and a far die that sends bursts from reset
+       regardless of the stop bit is the robustness case.
+     - ``make bringup-sweep`` on release 1.1 (false offsets -30, -11, -10,
+       -2, 7, 9, 15, 18 and 22 on lanes 0 and 4, and +2 on the others, up to
+       49 metaframes to frame lock) and on release 1.2 (3.9994 metaframes to
+       frame lock and 4.9975 to ``link_up`` at worst, no false lock, the far
+       die case 3.0051 and 4.0028); the reference model's tests of the header
+       search and the sync search
+   * - L5
+     - The ECO fix was aimed at one cell. DRT-1231 comes back wherever the
+       router meets a pin that it cannot reach.
+     - medium
+     - The routing session works out the access points of every pin before
+       routing and routes again, with the changed nets, every routed net that
+       ends on a pin at a routing cell boundary away from the pin's access
+       point. Its log showed access points for every pin already in release
+       1.1, so the cause lies in the router's windows, not in missing access
+       points.
+     - the ECO stage log of run ``sync-lock-first``

@@ -325,10 +325,13 @@ words and fill words. The idle control words repeat one of three values, one
 for each calendar page, and their fixed fields show a valid header at several
 false offsets. Counting an offset as the bits by which a receiver's boundary
 lies after the true one, the reference model finds such offsets at -30, -11,
--10, -2, 7, 15 and 18 bits on lanes 0 and 4, which carry the idle control words, and at
-+2 bits on the other lanes, which carry fill words. Release 1.1 searched by
-headers, one bit at a time in one direction, and each false offset on the way
-held the lane for five metaframes. The sync block cannot appear at a false
+-10, -2, 7, 15 and 18 bits on lanes 0 and 4, which carry the idle control
+words, and at +2 bits on the other lanes, which carry fill words. The bench's
+bring-up sweep found two more on lanes 0 and 4 of release 1.1, at 9 and 22
+bits, where the calendar pages that the design sends while the link is down
+differ from the model's. Release 1.1 searched by headers, one bit at a time
+in one direction, and each false offset on the way held the lane for five
+metaframes, so that bring-up took up to 49 metaframes in that sweep. The sync block cannot appear at a false
 offset of the idle stream, and in data it needs a 67-bit match, which frame
 lock then rejects unless it repeats at the metaframe spacing.
 
