@@ -270,12 +270,9 @@ Known weaknesses
 * The flow's own shift sessions resolve the port budgets with ``scan_en``
   held, so they place them on another register than sign-off does, 4.5 to
   7.0 ps apart. The shift hold repair asks the port paths for 15 ps more.
-* The rtl check proves the running disparity of the transmit lanes only by
-  its random runs, since synthesis merges bit 0 of two registers behind it.
-  In run ``route-second``, bit 3 of six lanes never changed in those runs,
-  so that bit is neither proved nor exercised there.
 * The transmit link RAM reads and their refill logic are unreachable under
   the credit rules, and ``tx_queue`` and ``rx_queue`` carry two copies of one
   queue scheme.
-* Bring-up on an idle link can hold a false word lock until the
-  five-metaframe timeout.
+* The bring-up sweep and the bench's bringup run measure frame lock from
+  STATUS reads about every 26 cycles, one ``rx_clk`` phase pair a sweep part,
+  with the far die that ignores the stop bit at the nominal frequency alone.
