@@ -9,13 +9,6 @@ set_parasitics
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use_cells
 
-proc report_slacks {label} {
-  foreach {scene path_delay} {slow max fast max slow min fast min} {
-    puts "ECO: $label, $path_delay at $scene"
-    report_checks -path_delay $path_delay -scenes $scene -format slack_only -digits 2
-  }
-}
-
 # Record each net's connections, so that every net whose pins change can be rerouted
 proc net_connections {} {
   set connections {}
@@ -43,15 +36,6 @@ proc legalize_changed {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-}
-
-# Read the extracted wires into each corner. Read once without a corner into a session of both corners,
-# the SPEF of run closure-first gave a worst hold slack at FF of -2.59 ps where sign-off read -1.10 ps; read
-# into each corner, it gave -1.10 ps on the same endpoint.
-proc read_extracted {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
 }
 
 # Time on the extracted wires. They reach the timing corners only through a SPEF: extract_parasitics alone
@@ -175,42 +159,8 @@ proc write_names {file names} {
   close $handle
 }
 
-# Route the changed nets in the whole database, in a session of its own, which also checks the routing and
-# saves the stage's database. The session routes some routed nets again as well, for their pin access, and
-# lists every net that it routed.
+# Hand the changed nets to the routing session, which flow/eco.sh runs once this session has ended, so that
+# no session holds the design beside the router
 write_db $build_dir/6_5_eco.unrouted.odb
 write_names $build_dir/6_5_eco.nets $touched
-set outputs [lmap name {odb spef func.sdc shift.sdc rerouted check.boxes} { string cat $build_dir/6_5_eco. $name }]
-file delete {*}$outputs
-set log $build_dir/6_5_eco.route.log
-set command "set -o pipefail; [info nameofexecutable] -no_init -exit flow/eco_route.tcl 2>&1 | tee $log"
-set failed [catch {exec bash -c $command >@ stdout 2>@ stderr}]
-file delete $build_dir/6_5_eco.unrouted.odb
-if {$failed || ![file exists $build_dir/6_5_eco.odb]} {
-  file delete {*}$outputs
-  error "ECO: the routing session failed and left no ECO database, see $log"
-}
-
-# Take in the nets that the session routed beside the changed ones
-set handle [open $build_dir/6_5_eco.rerouted]
-foreach name [split [string trim [read $handle]] \n] {
-  dict set touched $name [[block] findNet $name]
-}
-close $handle
-puts "ECO: [dict size $touched] nets rerouted"
-
-# Check the boxes around the rerouted nets for corner spacing, which the router's count may leave out. A
-# marker fails the stage and removes its database.
-set handle [open $build_dir/6_5_eco.check.boxes]
-set boxes [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
-close $handle
-set markers [corner_markers $build_dir/6_5_eco.odb $boxes [dict keys $touched]]
-if {[llength $markers] > 0} {
-  file delete {*}$outputs
-  error "ECO: [llength $markers] corner spacing markers around the rerouted nets"
-}
-
-# Time the saved result on its extracted wires
-extract_routed $build_dir/6_5_eco.odb $build_dir/6_5_eco.spef
-read_extracted $build_dir/6_5_eco.spef
-report_slacks "after the ECO"
+puts "ECO: wrote the unrouted database and [dict size $touched] nets to route"

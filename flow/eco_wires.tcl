@@ -286,3 +286,20 @@ proc pin_contacts {term shapes xs ys} {
   }
   return $contacts
 }
+
+# Report the worst slack of each group at both corners, setup and hold
+proc report_slacks {label} {
+  foreach {scene path_delay} {slow max fast max slow min fast min} {
+    puts "ECO: $label, $path_delay at $scene"
+    report_checks -path_delay $path_delay -scenes $scene -format slack_only -digits 2
+  }
+}
+
+# Read the extracted wires into each corner. Read once without a corner into a session of both corners,
+# the SPEF of run closure-first gave a worst hold slack at FF of -2.59 ps where sign-off read -1.10 ps; read
+# into each corner, it gave -1.10 ps on the same endpoint.
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

@@ -108,12 +108,13 @@ detail_route: global_route
 # among all the routed nets.
 eco: detail_route
 	@$(STAGE) eco $(OPENROAD_STAGE) \
-	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl flow/eco_lanes.tcl \
+	  --inputs $(FLOW_BUILD)/6_4_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_wires.tcl \
+	    flow/eco_check.tcl flow/eco_lanes.tcl \
 	    flow/lane_timing.tcl flow/extract.tcl flow/extraction.tcl \
 	    flow/clock_pins.tcl $(FLOW_COMMON) \
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_5_eco.spef $(FLOW_BUILD)/6_4_route.spef \
-	  -- $(OPENROAD) flow/eco.tcl
+	  -- bash flow/eco.sh
 	@$(MAKE) --no-print-directory -j$(REPORT_JOBS) stage-reports REPORTED=6_5_eco REPORTED_WIRES=extracted
 
 final: eco

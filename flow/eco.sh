@@ -1,0 +1,24 @@
+#!/bin/bash
+# ECO stage: repair, route and check in sessions of their own, so that no session holds the design while the
+# router runs beside it. The router alone peaked at 42.6 GB in run sync-lock-first.
+set -euo pipefail
+build=$BUILD_DIR
+outputs="$build/6_5_eco.odb $build/6_5_eco.spef $build/6_5_eco.func.sdc $build/6_5_eco.shift.sdc $build/6_5_eco.rerouted $build/6_5_eco.check.boxes"
+
+# Repair on the extracted wires
+rm -f $outputs $build/6_5_eco.unrouted.odb
+openroad -no_init -exit flow/eco.tcl
+
+# Route the changed nets among all routed nets
+echo "ECO: routing session, log in $build/6_5_eco.route.log"
+status=0
+openroad -no_init -exit flow/eco_route.tcl 2>&1 | tee $build/6_5_eco.route.log || status=$?
+rm -f $build/6_5_eco.unrouted.odb
+if [ $status -ne 0 ] || [ ! -f $build/6_5_eco.odb ]; then
+  rm -f $outputs
+  echo "ECO: the routing session failed and left no ECO database, see $build/6_5_eco.route.log"
+  exit 1
+fi
+
+# Check and time the result
+openroad -no_init -exit flow/eco_finish.tcl
