@@ -146,6 +146,12 @@ stage's database. When the session fails, the stage deletes
 ``6_5_eco.unrouted.odb`` and every output of its own, and stops with an
 error that names ``6_5_eco.route.log``.
 
+``flow/eco.sh`` runs the repair, the routing session and the checks as
+three sessions one after the other, so that no session holds the design
+beside the router. In run ``sync-lock-first`` the repair session still
+waited beside the routing session with 4.2 GB, and the router, at 42.6 GB
+in its fourth iteration, was killed for memory.
+
 Once the routing session has ended and freed its memory, the router's rule
 checker (``drt::check_drc``) looks at the boxes around the rerouted nets in
 the saved database, four sessions side by side. It also reports markers
