@@ -194,8 +194,10 @@ proc grid_span {lines low high} {
   return [list $first $last]
 }
 
-# Return the routed nets, other than those given, whose wire ends on one of their pins at a boundary of the
-# global routing cells, with that pin's preferred access point not on both sides of it. The detailed router
+# Return the routed nets, other than those given, whose wire ends on one of their cell pins at a boundary of
+# the global routing cells, with that pin's preferred access point not on both sides of it. Macro pins are left
+# out: in run sync-lock-first most of the 101 nets found ran to SRAM data pins, and routing them again took the
+# router past 44 GB. The detailed router
 # takes a routed net into every worker that its wire crosses, with each pin that a wire end inside the worker
 # meets, and stops with DRT-1231 when none of that pin's access points lies inside. Workers are made of whole
 # cells. A wire that the router ended on a pin ends on an access point, but one that a worker cut at its edge
@@ -213,6 +215,7 @@ proc nets_off_access {skip} {
     # Keep the pins that reach over a cell boundary
     set terms {}
     foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} continue
       set box [$term getBBox]
       lassign [grid_span $xs [$box xMin] [$box xMax]] x1 x2
       lassign [grid_span $ys [$box yMin] [$box yMax]] y1 y2
