@@ -351,6 +351,16 @@ you must clear the fabric's own transmit and receive credit state whenever
 you assert it. While a reset is asserted no port takes a transfer, and in the
 first cycle after ``rst_n`` is released internally the ports are ready again.
 
+From release 1.2 each lane finds its block boundary from the sync word at any
+bit offset. A lane is frame-locked within ``4 * METAFRAME_LENGTH + 8`` blocks
+of its first block at the pins after the later release of ``rst_n`` and its
+group's reset, and ``link_up`` rises within ``5 * METAFRAME_LENGTH + 16``
+blocks of the last lane's first block. At the default 2,048 blocks that is
+about 43,000 core cycles (38 us). ``make bringup-sweep`` measured at most
+3.9994 and 4.9975 metaframes over every offset on every lane. Release 1.1
+took up to 49 and 50 metaframes in the same sweep, so you need not shorten
+the metaframe for bring-up any more.
+
 Test
 ----
 

@@ -337,7 +337,19 @@ lock then rejects unless it repeats at the metaframe spacing.
 
 The search looks at the 32 offsets that each new entry completes. It starts
 once the lane has read three entries, so that every bit it compares has been
-received.
+received. The sync word repeats one 16-bit quarter four times, so each offset
+joins four quarter matches, the header and bit 66. A window's upper 48
+quarters are the next window's lower 48, so the lane keeps those 96 matches
+of both polarities in flops and compares only the 32 new quarters of each
+window.
+
+The search costs about 850 cells a lane. A synthesis of one lane alone gave
+4,348 cells against 3,499 in release 1.1, and one that compared all 80
+quarters of a window 4,804. The whole block synthesized to 124,474 cells and
+39,865.9 um2 with the macros, against 116,396 and 39,006.8 um2 (run
+``sync-lock-first``). The comparators see every entry, locked or not, so
+they add switching power in traffic as well. The closing run's power check
+gives that figure.
 
 A word-locked lane is frame-locked after four sync words in a row at the
 metaframe spacing, the one that gave word lock being the first. It loses

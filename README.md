@@ -18,15 +18,21 @@ from a clean checkout of commit `b412845`) ended **SIGNOFF PASS**: every
 check of the `signoff` command passed, inside the frozen outline of 257.256
 by 333.18 um, with timing met at every corner in both modes, and every check
 of the project's own passed. `signoff run --release` on that build ended
-SIGNOFF PASS too. The RTL is frozen at commit `af5675f`, as in release 1.0.
+SIGNOFF PASS too. Release 1.1 builds the receive capture and the forwarded
+clocks at their cause. Release 1.0 is commit `dd3bd9f` (run
+`closure-fourth`), and its note is `runs/release-1.0.rst`.
 
-Release 1.1 builds the receive capture and the forwarded clocks at their
-cause. Each lane's capture flops stand in a column beside its pins with a
-short clock path from their group's `rx_clk` pin. The receive lanes carry 3
-delay cells a bit, sized so that setup and hold slack come out equal, and
-the forwarded clock delay is set after the last step that changes the output
-flops. Release 1.0 is commit `dd3bd9f` (run `closure-fourth`), and its note
-is `runs/release-1.0.rst`.
+**Release 1.2 is in progress** and not yet signed off. It is the first
+functional change on the released block. Each receive lane now takes word
+lock from the sync word, compared at every bit offset in both polarities,
+instead of from 64 valid headers, which idle lanes also show at false
+offsets. Bring-up at the default metaframe of 2,048 blocks takes at most 4.0
+metaframes to frame lock and 5.0 to `link_up` from any offset, against up to
+49 and 50 in release 1.1. The transmit lanes register their word's ones
+count, so the rtl check no longer needs a `[[retimed]]` entry for the
+running disparity. The RTL is frozen again at commit `fcce724`. Run
+`sync-lock-first` took it from synthesis to the final layout, and its
+closing run and release run are still to come.
 
 ## Targets and results
 
