@@ -13,11 +13,12 @@ proc read_physical_views {} {
   }
 }
 
-# Load the slow corner, and the fast one for hold where asked; macros have their typical view at both
+# Load the slow corner, and the fast one for hold where asked; macros have their typical view at each.
+# The typical corner serves only the project's own measurements.
 proc read_timing_views {corners} {
   define_corners {*}$corners
   foreach corner $corners {
-    set kit_corner [dict get [list slow $::slow_corner fast $::fast_corner] $corner]
+    set kit_corner [dict get [list slow $::slow_corner typical $::typical_corner fast $::fast_corner] $corner]
     foreach vt $::place_vts {
       foreach lib [kit_libs $vt $kit_corner] {
         read_liberty -corner $corner $lib

@@ -55,6 +55,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Timing corners and routing layers of the physical stages
 set place_vts {L SL}
 set slow_corner SS
+set typical_corner TT
 set fast_corner FF
 set place_site asap7sc7p5t
 set signal_layers {M1 M7}

@@ -14,7 +14,7 @@ file mkdir $measure_out
 if {![file exists $measure_db]} {
   error "no database at $measure_db"
 }
-set timing_view [dict get [list $slow_corner slow $fast_corner fast] $measure_corner]
+set timing_view [dict get [list $slow_corner slow $typical_corner typical $fast_corner fast] $measure_corner]
 read_db $measure_db
 read_timing_views $timing_view
 puts "measure: $measure_db at $measure_corner"
