@@ -38,7 +38,7 @@ xcheck:
 xcheck-case:
 	! bash scripts/xcheck.sh +skip_reset
 
-# Project measurements of the final layout: per-lane skew, the core_clk tree, utilization and Vt mix
+# Project measurements of the final layout: per-lane skew, receive pin slacks, the core_clk tree, utilization and Vt mix
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF = $(FLOW_BUILD)/6_final.spef
 MEASURE = env MEASURE_DB=$(FINAL_DB) MEASURE_SPEF=$(FINAL_SPEF) MEASURE_OUT=$(FLOW_BUILD)
@@ -57,6 +57,30 @@ lane-skew: final
 	    || { tail -20 $(FLOW_BUILD)/lane_skew.$$corner.log; echo "lane-skew: $$corner FAILED"; exit 1; }; \
 	done
 	@python3 scripts/lane_skew.py $(FLOW_BUILD)
+
+# Receive pin setup and hold at SS, TT and FF, one corner a session, then the table by lane and corner.
+# RECEIVE_PINS_OUT takes the timings and the report into another folder than the build's.
+RECEIVE_PINS_OUT ?= $(FLOW_BUILD)
+.PHONY: receive-pins receive-pins-case
+
+receive-pins: final
+	@mkdir -p $(RECEIVE_PINS_OUT); \
+	status=0; \
+	for corner in SS TT FF; do \
+	  echo "receive-pins: timing the receive pins at $$corner"; \
+	  rm -f $(RECEIVE_PINS_OUT)/receive_pins.$$corner.raw; \
+	  start=$$(date +%s); \
+	  env MEASURE_DB=$(FINAL_DB) MEASURE_SPEF=$(FINAL_SPEF) MEASURE_OUT=$(RECEIVE_PINS_OUT) MEASURE_CORNER=$$corner \
+	    $(OPENROAD) flow/receive_pins.tcl > $(RECEIVE_PINS_OUT)/receive_pins.$$corner.log 2>&1 \
+	    || { tail -20 $(RECEIVE_PINS_OUT)/receive_pins.$$corner.log; echo "receive-pins: $$corner session FAILED"; status=1; }; \
+	  echo "receive-pins: $$corner took $$(($$(date +%s) - start)) s"; \
+	done; \
+	python3 scripts/receive_pins.py $(RECEIVE_PINS_OUT) || status=1; \
+	exit $$status
+
+# Show that the table fails on broken timings and the session on a wrong layout; needs make receive-pins first
+receive-pins-case: final
+	@bash tests/cases/receive_pins/run.sh $(RECEIVE_PINS_OUT) $(FINAL_DB) $(RECEIVE_PINS_OUT)/receive_pins_cases
 
 # Count the receive delay cells and the buffers behind the capture flops; RECEIVE_CELLS_DB names another database
 receive-cells:
@@ -114,8 +138,8 @@ scan-shift-case: final
 
 # Rebuild every result from the sources and sign it off: the project's own checks and their failing cases, one by
 # one beside the command. A failing measurement would stop make before the rest of physical-reports, so each runs alone.
-OWN_CHECKS = $(PHYSICAL_REPORTS) scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
-OWN_CASES = report-cases stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
+OWN_CHECKS = $(PHYSICAL_REPORTS) receive-pins scan-shift scan-data-hold handoff-sdc-check xoff-latency xcheck
+OWN_CASES = report-cases receive-pins-case stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case xcheck-case flow-check-cases
 OWN_LOG = $(FLOW_BUILD)/own_checks.log
 
 .PHONY: own-checks
