@@ -179,7 +179,8 @@ fix below.
      - runs ``capture-first`` (98.7 ps of setup on lane 1 at SS, a miss) and
        ``capture-second``; closing run ``closure-fifth`` (130.0 ps of setup
        and 129.2 ps of hold at SS, 143.0 and 131.8 ps at TT, 148.8 and 132.1
-       ps at FF, on the extracted wires)
+       ps at FF, on the extracted wires); ``make receive-pins`` in
+       ``make signoff``, which gave the same figures on that run's build
    * - J2
      - A capture column one level behind the clock mux leads the rest of its
        group's tree by far more than the 5% of the period that the

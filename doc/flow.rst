@@ -165,6 +165,14 @@ each of them, and each has been seen to fail on a deliberately wrong input.
      - ``make lane-skew`` (``flow/lane_skew.tcl``, ``scripts/lane_skew.py``)
      - ``make lane-skew-cases``: a capture flop moved far from its pin, a cut
        capture net, an open output
+   * - Receive pin setup and hold, at least 100 ps at every ``rx_lane`` pin
+       at SS, TT and FF in func
+     - ``make receive-pins`` (``flow/receive_pins.tcl``,
+       ``scripts/receive_pins.py``)
+     - ``make receive-pins-case``: a pin missing, a slack below 100 ps, a line
+       cut short, a corner missing or timed at another corner, a pin timed
+       against the other group's clock, a timing on estimated wires, a
+       session on a missing database, and a capture flop cut from its pin
    * - ``core_clk`` skew 80 ps and insertion 350 ps, SS and FF
      - ``make clock-report`` (``flow/clock_report.tcl``)
      - ``make clock-report-cases``: the placed database, which has no tree
@@ -190,6 +198,29 @@ each of them, and each has been seen to fail on a deliberately wrong input.
        design
      - ``make flow-ci`` (``scripts/check_floorplan.py``)
      - ``make flow-check-cases``
+
+``make receive-pins`` times the final database on its SPEF in the
+functional mode, in one session for each of SS, TT and FF, since two corners
+in one session do not time as each does alone (see the section The ECO
+stage). For each
+of the 128 receive pins it reads the worst setup and hold path from the pin,
+which must end at a capture flop of the pin's own lane and be checked against
+its group's ``rx_clk``. It writes ``receive_pins.SS.raw``, ``.TT.raw`` and
+``.FF.raw`` with their session logs, and the table ``receive_pins.rpt``, with
+the worst bit of each lane at each corner and the worst pin of each corner.
+The check fails unless all 128 pins were timed at every corner with at least
+100 ps of setup and of hold. A corner without its timing, a corner timed on
+wires estimated from placement, a line that does not read, a pin without a
+path to its capture flop and a session that stops with an error fail it too.
+The three sessions take about 2 minutes each on 2 threads (run
+``receive-pins-first``).
+
+The timings and the report go into the build folder, or into the folder that
+``RECEIVE_PINS_OUT`` names. To time an earlier build without writing into it,
+keep make from bringing its stages up to date, since any change to the
+flow's scripts would rerun them there::
+
+    make -o final receive-pins FLOW_BUILD=/path/to/build/flow RECEIVE_PINS_OUT=/path/to/folder
 
 The constraints set no slew limit on clock paths, so no clock slew script is
 needed; ``signoff`` holds clock pins to the kit's limit. A design of one flat

@@ -885,7 +885,10 @@ by more than one cell's delay at SS and a 20 ps allowance for the routed
 wires. In run ``capture-second`` every lane took 3 cells a bit. On the
 extracted wires of its layout, which the closing run ``closure-fifth``
 signed off, the receive pins have at worst 130.0 ps of setup and 129.2 ps
-of hold at SS, 143.0 and 131.8 ps at TT, and 148.8 and 132.1 ps at FF. The short capture clock path
+of hold at SS, 143.0 and 131.8 ps at TT, and 148.8 and 132.1 ps at FF.
+Every receive pin must keep at least 100 ps of setup slack and of hold slack
+at SS, TT and FF in the functional mode, which ``make receive-pins`` checks
+on the final layout. The short capture clock path
 also meets the lanes' shift hold without a cell of its own, +32.0 ps at
 worst at FF there, and the shift hold stage adds nothing to the receive
 lanes.

@@ -200,6 +200,15 @@ folder gives the report lines and what followed from it.
      - 0
      - 0
      - 19,136.0
+   * - ``receive-pins-first``
+     - ``f028333``, on the build of ``closure-fifth``
+     - ``make receive-pins`` alone, PASS
+     - receive pins +130.0 (SS)
+     - 
+     - receive pins +129.2 (SS)
+     - 
+     - 
+     - 
 
 Release 1.1 is commit ``2a20b71``, with the layout of run
 ``closure-fifth``. ``release-1.1.rst`` is its release note.

@@ -41,7 +41,7 @@ views are marked as estimates.
 | Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | from 12.1 ps before to 9.2 ps after at SS, port checks met at every corner | `make lane-skew`, `closure-fifth` |
 | Per-lane receive spread | 50 ps at SS and FF | 12.6 ps worst (lane 1, SS) | `make lane-skew`, `closure-fifth` |
 | Per-lane transmit spread | 50 ps at SS and FF | 12.2 ps worst (lane 5, SS) | `make lane-skew`, `closure-fifth` |
-| Receive pins | | setup and hold at least +130.0 and +129.2 ps at SS, +143.0 and +131.8 at TT, +148.8 and +132.1 at FF | `closure-fifth` |
+| Receive pins | setup and hold at least 100 ps at SS, TT and FF | setup and hold at least +130.0 and +129.2 ps at SS, +143.0 and +131.8 at TT, +148.8 and +132.1 at FF | `make receive-pins` on the build of `closure-fifth` |
 | core_clk insertion | 350 ps | 317.1 ps at SS, 225.9 ps at FF | `make clock-report`, `closure-fifth` |
 | core_clk skew | 80 ps | 65.3 ps at SS, 52.7 ps at FF | `make clock-report`, `closure-fifth` |
 | Outline | die at most 85,720 um2, 1.3 to 1 | 257.256 by 333.18 um, 85,713 um2 | `closure-fifth` |
