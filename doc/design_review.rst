@@ -292,4 +292,6 @@ records. Findings L1 to L5 come from that review.
        point. Its log showed access points for every pin already in release
        1.1, so the cause lies in the router's windows, not in missing access
        points.
-     - the ECO stage log of run ``sync-lock-first``
+     - the ECO stage logs of run ``sync-lock-first``: three iterations of
+       the routing session ran without DRT-1231, and the fourth was stopped
+       for memory, so one complete session is still to be shown (open)

@@ -130,7 +130,9 @@ worker on the other side then fails. That happened on
 net whose wire ends on a pin at a cell boundary without the pin's preferred
 access point on both sides, destroys its wire and routes it with the changed
 nets. Only the preferred point can be read from the database, so a net can
-be listed although another access point would have served. The session
+be listed although another access point would have served. Macro pins are
+left out. In run ``sync-lock-first`` the search found 101 nets, most of them
+on SRAM data pins, and routing those again took the router past 44 GB. The session
 writes every net that it routed to ``6_5_eco.rerouted``, and the stage
 checks them all.
 
@@ -148,9 +150,12 @@ error that names ``6_5_eco.route.log``.
 
 ``flow/eco.sh`` runs the repair, the routing session and the checks as
 three sessions one after the other, so that no session holds the design
-beside the router. In run ``sync-lock-first`` the repair session still
-waited beside the routing session with 4.2 GB, and the router, at 42.6 GB
-in its fourth iteration, was killed for memory.
+beside the router, and runs the routing session on 4 threads. In run
+``sync-lock-first`` the repair session still waited beside the routing
+session with 4.2 GB, and the router, at 42.6 GB in its fourth iteration, was
+killed for memory. Alone on 8 threads it then passed 44 GB in that
+iteration, whose workers follow the guides, and was stopped again. The
+session has not yet run on 4 threads.
 
 Once the routing session has ended and freed its memory, the router's rule
 checker (``drt::check_drc``) looks at the boxes around the rerouted nets in
@@ -297,8 +302,11 @@ Known weaknesses
 * The routing session's search for nets that could meet DRT-1231 reads only
   each pin's preferred access point, assumes that a wire which the router
   ended inside a routing cell ends on an access point, and looks at cell
-  pins only, not at ports. It has run on a small window of the release 1.1
-  database (``tests/cases/eco_route``), not yet in a full ECO stage.
+  pins only, neither at macro pins nor at ports. It has run on a small
+  window of the release 1.1 database (``tests/cases/eco_route``) and, with
+  macro pins still in, in the ECO stage of run ``sync-lock-first``, whose
+  router ran out of memory. The ECO stage has not yet routed in one complete
+  session on release 1.2.
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ECO stage: repair, route and check in sessions of their own, so that no session holds the design while the
-# router runs beside it. The router alone peaked at 42.6 GB in run sync-lock-first.
+# router runs beside it.
 set -euo pipefail
 build=$BUILD_DIR
 outputs="$build/6_5_eco.odb $build/6_5_eco.spef $build/6_5_eco.func.sdc $build/6_5_eco.shift.sdc $build/6_5_eco.rerouted $build/6_5_eco.check.boxes"
@@ -9,8 +9,10 @@ outputs="$build/6_5_eco.odb $build/6_5_eco.spef $build/6_5_eco.func.sdc $build/6
 rm -f $outputs $build/6_5_eco.unrouted.odb
 openroad -no_init -exit flow/eco.tcl
 
-# Route the changed nets among all routed nets
-echo "ECO: routing session, log in $build/6_5_eco.route.log"
+# Route the changed nets among all routed nets on 4 threads. On 8, the router's fourth iteration, whose
+# workers follow the guides, took it from 41.6 GB past 44 GB in run sync-lock-first.
+export ECO_ROUTE_THREADS=4
+echo "ECO: routing session on $ECO_ROUTE_THREADS threads, log in $build/6_5_eco.route.log"
 status=0
 openroad -no_init -exit flow/eco_route.tcl 2>&1 | tee $build/6_5_eco.route.log || status=$?
 rm -f $build/6_5_eco.unrouted.odb

@@ -209,6 +209,15 @@ folder gives the report lines and what followed from it.
      - 
      - 
      - 
+   * - ``sync-lock-first``
+     - ``fcce724`` to ``984927d``, release 1.2's RTL from an empty folder
+     - the ECO stage, whose router was stopped for memory
+     - +0.02 (global routes), -1.19 (routed, extracted)
+     - 0.0 (global routes)
+     - +10.2 (FF, global routes)
+     - 0
+     - 0 after detailed routing
+     - 20,071.9 (global routing)
 
 Release 1.1 is commit ``2a20b71``, with the layout of run
 ``closure-fifth``. ``release-1.1.rst`` is its release note.

@@ -28,17 +28,20 @@ lock from the sync word, compared at every bit offset in both polarities,
 instead of from 64 valid headers, which idle lanes also show at false
 offsets. Bring-up at the default metaframe of 2,048 blocks takes at most 4.0
 metaframes to frame lock and 5.0 to `link_up` from any offset, against up to
-49 and 50 in release 1.1. The transmit lanes register their word's ones
-count, so the rtl check no longer needs a `[[retimed]]` entry for the
-running disparity. The RTL is frozen again at commit `fcce724`. Run
-`sync-lock-first` took it from synthesis to the final layout, and its
-closing run and release run are still to come.
+49 and 50 in release 1.1 (`make bringup-sweep`). The transmit lanes register
+their word's ones count, so the rtl check no longer needs a `[[retimed]]`
+entry for the running disparity. The RTL is frozen again at commit
+`fcce724`. Run `sync-lock-first` took it from an empty folder through
+detailed routing, and its ECO stage's router ran out of memory, so release
+1.2 has no final layout yet. Its closing run and release run are still to
+come.
 
 ## Targets and results
 
-Figures come from run `closure-fifth` unless another run is named. Figures
-that rest on the typical-only SRAM timing model or on the abstract macro
-views are marked as estimates.
+Figures come from run `closure-fifth`, the closing run of release 1.1,
+unless another run is named. Figures that rest on the typical-only SRAM
+timing model or on the abstract macro views are marked as estimates. The
+table after it gives what release 1.2's RTL and bench have reached so far.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -63,6 +66,24 @@ views are marked as estimates.
 | Power | | 232.1 mW on the workload, 23.6 mW of it in the clock (estimates) | `closure-fifth` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass; every own check passes | `closure-fifth` |
 
+Release 1.2 so far, on the RTL of commit `fcce724`:
+
+| Target | Specification | Release 1.1 | Release 1.2 so far | Run |
+|---|---|---|---|---|
+| Frame lock from any bit offset, 2,048 blocks | 6 metaframes | 49.0 metaframes | 3.9994 metaframes | `make bringup-sweep` |
+| `link_up` from any bit offset, 2,048 blocks | 7 metaframes | 50.0 metaframes | 4.9975 metaframes | `make bringup-sweep` |
+| False frame lock | none | none seen | none seen in 72 bring-ups | `make bringup-sweep` |
+| Bench bring-up run | 6 and 7 metaframes | 34.0 and 35.0, a miss | 3.999 and 4.997 | bench run `bringup` |
+| Throughput at 2,048 blocks | a beat on 90% of cycles | 92.8% and 92.6% with `+metaframe=2048` (bench guide of release 1.1) | 92.8% transmit, 92.7% receive | bench run `workload` |
+| Running disparity | every bit changes | bit 3 of six lanes never changed (run `route-second`) | -127 and +64 reached on every lane | bench run `saturation` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 98.8% and 98.7% | 98.8% and 98.7% | `signoff run --only coverage` |
+| Synthesized cells | | 116,396 | 124,474 | `make synth`, run `sync-lock-first` |
+| Layout | every target of release 1.1 | met (`closure-fifth`) | not reached: the ECO stage's router ran out of memory | run `sync-lock-first` |
+
+The release 1.1 figures of the first three rows come from the same sweep run
+on release 1.1's RTL (`tb/README.rst`, section Results).
+
 `CHANNELS` is 48. No allowed setting comes near the planned 50,000
 instances; the specification's section Size gives the corrected figure and
 its cause.
@@ -83,9 +104,10 @@ The test command that CI runs is:
 
 It runs `signoff run` on the lock, design and bench checks, the mutants and
 the coverage, the reference model's tests, the four-state reset check, the
-flow through global placement with its floorplan and scan checks, and
-`signoff run --early` on the placed database. `.ci/run` installs pytest and
-calls it. A run from a clean clone takes about 17 minutes on 8 cores.
+bring-up sweep and its failing case, the flow through global placement with
+its floorplan and scan checks, and `signoff run --early` on the placed
+database. `.ci/run` installs pytest and calls it. A run from a clean clone
+took 31 minutes on 8 cores beside an ECO routing session.
 
 `make signoff` rebuilds everything from the sources to GDS and the views,
 then runs the whole `signoff run` and, beside it, the project's own checks
@@ -98,10 +120,64 @@ build of run `closure-fifth`. Detailed routing took 53 minutes at a router
 peak of 38.2 GB, and the ECO stage 82 minutes at 39.6 GB, since its reroute
 loads every routed net. The closing run kept every flow stage and view and
 took 1 hour 14 minutes for the own checks and `signoff run`, at a peak of
-17.0 GB.
+17.0 GB. In run `sync-lock-first` on release 1.2's RTL, detailed routing
+took 72 minutes at a router peak of 39.3 GB, and the ECO stage's router
+needed more than 44 GB, more than this 48 GB machine could give beside its
+other work.
 `doc/flow.rst` lists every target and the project's own checks.
 
+To rebuild a release, check out its commit, link `build/` to an empty folder
+and run `make signoff`. Release 1.1 is commit `2a20b71` and release 1.0
+commit `dd3bd9f`. Release 1.2 has no commit yet.
+
+## Corrections to the release 1.1 records
+
+Two statements of the release 1.1 records need correcting. The records
+themselves stay as they were landed.
+
+* Release 1.1's closing run, `closure-fifth`, was not rebuilt from an empty
+  folder. Its `build/` linked to a copy of the build folder of an earlier
+  attempt, and every flow stage, the GDS and the views were kept by the
+  content hash of their inputs. The release note's figure of about three
+  hours from an empty folder adds up stage logs of several runs.
+* The first release run of 1.1, which failed the rtl check, ran in its own
+  checkout of commit `b412845` with `build/` linked to its own copy of the
+  build folder, and wrote its report to `build/signoff/release/` there. The
+  closing run ran at the same time in another checkout of `b412845`, with
+  `build/` linked to another copy, and wrote `build/signoff/ilkn_bridge/`.
+  The two runs shared no checkout, build folder or output folder. The
+  release note put the cause in the command's register matching, but no run
+  shows that, and the cause is not known. The release run that passed ran
+  alone afterwards, in the checkout and folders of the failed one. From
+  release 1.2 on, the release run gets an output folder of its own and runs
+  alone after the closing run.
+
 ## Closed and open
+
+Done for release 1.2 so far: the lane lock from the sync word with its
+false offsets stated (specification, Lane lock), the bench's twelfth run
+`bringup` at 2,048 blocks with an entry walk over every position of a sync
+block in both polarities, `make bringup-sweep` over all 67 offsets on every
+lane with the 64 and 4,095 block cases, a relock and a far die that ignores
+the stop bit, both run first on release 1.1's RTL, where they fail, the
+saturation run reaching -127 and +64 on every lane, the workload at 2,048
+blocks, the RTL freeze at `fcce724`, `make receive-pins` for the receive pin
+slacks at SS, TT and FF in `make signoff`, a setup repair after the
+incremental global route, and an ECO routing session that works out every
+pin's access points, routes again the nets that DRT-1231 came from, and
+leaves no database behind when it fails.
+
+Open for release 1.2: the layout. In run `sync-lock-first` the ECO stage's
+routing session ran three iterations without DRT-1231 but needed more than
+44 GB in its fourth on 8 threads, and was stopped. The stage now runs its
+sessions apart, leaves macro pins out of its search for nets to route
+again, and routes on 4 threads. The memory grew with that iteration's
+workers, not with the number of nets, and the session has not yet run on 4
+threads, so whether it now fits is open. The closing run from an
+empty folder, the release run and the hand-off views of release 1.2 are
+still to come, and so are the power, IR drop and timing figures of its
+layout. The signoff rtl check has not yet run without the `[[retimed]]`
+entry.
 
 Closed by release 1.1 (run `closure-fifth`): the receive capture columns
 with their short clock path, the receive lanes sized by their slacks with
