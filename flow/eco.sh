@@ -22,5 +22,9 @@ if [ $status -ne 0 ] || [ ! -f $build/6_5_eco.odb ]; then
   exit 1
 fi
 
-# Check and time the result
-openroad -no_init -exit flow/eco_finish.tcl
+# Check and time the result; a failed check leaves no database either
+if ! openroad -no_init -exit flow/eco_finish.tcl; then
+  rm -f $outputs
+  echo "ECO: the checks of the rerouted database failed, see $build/eco.log"
+  exit 1
+fi

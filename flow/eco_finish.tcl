@@ -3,7 +3,6 @@ source flow/common.tcl
 source flow/extraction.tcl
 source flow/eco_wires.tcl
 
-set outputs [lmap name {odb spef func.sdc shift.sdc rerouted check.boxes} { string cat $build_dir/6_5_eco. $name }]
 read_db $build_dir/6_5_eco.odb
 read_timing_views {slow fast}
 set_parasitics
@@ -15,13 +14,12 @@ close $handle
 puts "ECO: [llength $rerouted] nets rerouted"
 
 # Check the boxes around the rerouted nets for corner spacing, which the router's count may leave out. A
-# marker fails the stage and removes its database.
+# marker fails the stage, and flow/eco.sh then removes its database.
 set handle [open $build_dir/6_5_eco.check.boxes]
 set boxes [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
 close $handle
 set markers [corner_markers $build_dir/6_5_eco.odb $boxes $rerouted]
 if {[llength $markers] > 0} {
-  file delete {*}$outputs
   error "ECO: [llength $markers] corner spacing markers around the rerouted nets"
 }
 

@@ -6,6 +6,8 @@ import math
 import os
 import sys
 
+from lane_skew import text_table
+
 LIMIT_PS = 100.0
 LANES = range(8)
 BITS = range(16)
@@ -80,17 +82,6 @@ def worst(bits, lane, side):
         return None, None
     bit = min(timed, key=lambda bit: bits[(lane, bit)][side])
     return bits[(lane, bit)][side], bit
-
-
-def text_table(rows):
-    """Lay out a list of rows (the first one the heading) in aligned columns."""
-    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
-    lines = []
-    for index, row in enumerate(rows):
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0:
-            lines.append("  ".join("-" * width for width in widths))
-    return "\n".join(lines)
 
 
 def figure(value):
