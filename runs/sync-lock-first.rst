@@ -7,8 +7,13 @@ database in an empty build folder, on 8 threads. The RTL is that of commit
 every bit offset and each transmit lane registers its word's ones count.
 The pass ran in the working checkout. Global routing ran twice and the ECO
 stage twice, each time after a change of its own script, and every other
-stage once. The pass did not reach the final database, so it has no layout
-picture and no sign-off run.
+stage once. The pass did not reach the final database and has no sign-off
+run. The picture shows its routed database, before the ECO.
+
+.. image:: sync-lock-first.png
+   :width: 350
+   :alt: Routed ilkn_bridge of run sync-lock-first before the ECO: transmit banks north, receive banks south, logic band between
+
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +174,6 @@ What failed or went unchecked
 * The search for nets to route again for their pin access reads only each
   pin's preferred access point. With macro pins left out it ran two
   iterations of one routing session on the full design.
+* Both misses stand in ``signoff/pending`` as project rows.
 * The ECO routing session on 4 threads has not run. Whether it stays within
   the machine's memory, and how long it takes, is open.

@@ -173,7 +173,10 @@ routing session ran three iterations without DRT-1231 but needed more than
 sessions apart, leaves macro pins out of its search for nets to route
 again, and routes on 4 threads. The memory grew with that iteration's
 workers, not with the number of nets, and the session has not yet run on 4
-threads, so whether it now fits is open. The closing run from an
+threads, so whether it now fits is open. That miss and the ECO routing
+case, which does not reproduce DRT-1231 on its small window, stand in
+`signoff/pending`. The routed database of run `sync-lock-first` is in
+`runs/sync-lock-first.png`. The closing run from an
 empty folder, the release run and the hand-off views of release 1.2 are
 still to come, and so are the power, IR drop and timing figures of its
 layout. The signoff rtl check has not yet run without the `[[retimed]]`
@@ -195,7 +198,7 @@ utilization, the SLVT share, clock pin slew and the stand-alone hand-off
 constraints, which give the sign-off port slacks within 0.5 ps in all 120
 comparisons (`make handoff-sdc-check`).
 
-Nothing is open in `signoff/pending`. Against release 1.0, setup slack fell
+For release 1.1 nothing was open in `signoff/pending`. Against release 1.0, setup slack fell
 by 2.3 to 2.7 ps at every corner, hold slack at FF by 0.4 ps and the IR drop
 rose by 0.05 points, all still within their limits, and the flow takes
 about an hour longer. `runs/release-1.1.rst` and `doc/flow.rst` list the
