@@ -492,7 +492,7 @@ class OpenBurst:
 
 
 class ReceivePath:
-    def __init__(self, channels=CHANNELS, blocks=BLOCKS, reserve=60, threshold=4):
+    def __init__(self, channels=CHANNELS, blocks=BLOCKS, reserve=73, threshold=4):
         self.channels = channels
         self.free = blocks
         self.reserve = reserve
@@ -636,7 +636,7 @@ def response_fields(beat):
 
 class ConfigRegisters:
     def __init__(self):
-        self.values = {"ID": 0x494C_4B01, "CONTROL": 0x800, "RX_RESERVE": 0x3C, "XOFF_THRESHOLD": 4, "ERROR": 0,
+        self.values = {"ID": 0x494C_4B01, "CONTROL": 0x800, "RX_RESERVE": 0x49, "XOFF_THRESHOLD": 4, "ERROR": 0,
                        "CRC24_COUNT": 0, "CRC32_COUNT": 0, "DISCARD_COUNT": 0}
         self.status = 0
         self.free = 0

@@ -236,7 +236,7 @@ module cfg_regs
   always_ff @(posedge clock) begin
     if (reset) begin
       control_value <= 12'h800;
-      reserve_value <= 7'd60;
+      reserve_value <= 7'd73;
       threshold_value <= 5'd4;
       lane_restart <= 1'b0;
     end else begin

@@ -137,16 +137,22 @@ module tx_lane
   logic [31:0] crc_q;
 
   always_ff @(posedge clock) begin
-    if (reset || restart) begin
-      crc_q          <= CRC_ONES;
-      previous_crc_q <= 32'h0000_0000;
-    end else if (payload_valid_q) begin
-      case (kind_q)
-        FRAME_SYNC:       crc_q <= CRC_SYNC_START ^ crc_data_term(payload_q);
-        FRAME_DIAGNOSTIC: previous_crc_q <= crc_q;
-        default:          crc_q <= crc_state_step(crc_q) ^ crc_data_term(payload_q);
-      endcase
+    if (reset) begin
+      crc_q <= CRC_ONES;
+    end else if (payload_valid_q && kind_q == FRAME_SYNC) begin
+      crc_q <= CRC_SYNC_START ^ crc_data_term(payload_q);
+    end else if (payload_valid_q && kind_q != FRAME_DIAGNOSTIC) begin
+      crc_q <= crc_state_step(crc_q) ^ crc_data_term(payload_q);
     end
+  end
+
+  // Send all ones in the first diagnostic word after a reset or restart. A restart leaves crc_q
+  // running, since a framing that stays in place still ends its metaframe.
+  always_ff @(posedge clock) begin
+    if (reset || restart)
+      previous_crc_q <= CRC_ONES;
+    else if (payload_valid_q && kind_q == FRAME_DIAGNOSTIC)
+      previous_crc_q <= crc_q;
   end
 
   // Choose the inversion and update the running disparity
