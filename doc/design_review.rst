@@ -129,8 +129,8 @@ plan, S1 to S6 from a second review of the plan and the requirements.
    * - S4
      - The receive reserve left out the PHY crossings.
      - medium
-     - Both crossings, 8 cycles each, are in the reserve (60 blocks), and the
-       interface specification states the limit.
+     - Both crossings, 8 cycles each, are in the reserve (specification,
+       Receive reserve), and the interface specification states the limit.
      - bench run ``credits`` with 8 cycles of PHY delay each way
    * - S5
      - Metaframe positions cannot order an XON against an older XOFF, so a

@@ -313,9 +313,12 @@ PHY
 
 The receive reserve assumes that each PHY crossing, from this block's pins to
 the far die's pins and back again, takes at most 8 core cycles each way
-(specification, section Receive reserve). With that figure the reserve is 60
-blocks, the reset value of RX_RESERVE. A PHY and package with a longer
-crossing need a larger RX_RESERVE, which you set by a configuration write.
+(specification, section Receive reserve). It also assumes a far die built like
+this block, which stops granting within 20 cycles of decoding the stop bit,
+holds at most four blocks in its burst former and takes at most 30 cycles from
+its burst former to its pins. With those figures the reserve is 73 blocks, the
+reset value of RX_RESERVE. A PHY, package or far die with longer figures needs
+a larger RX_RESERVE, which you set by a configuration write.
 
 Resets
 ------
@@ -348,8 +351,9 @@ A group reset drops the alignment of all eight lanes and lowers ``link_up``.
 
 ``rst_n`` also clears the bridge's credit state on both fabric streams, so
 you must clear the fabric's own transmit and receive credit state whenever
-you assert it. While a reset is asserted no port takes a transfer, and in the
-first cycle after ``rst_n`` is released internally the ports are ready again.
+you assert it. While a reset is asserted no port takes a transfer. ``rst_n``
+is released internally at the second rising edge of ``core_clk`` after it
+rises, and from that edge the ports take transfers again.
 
 From release 1.2 each lane finds its block boundary from the sync word at any
 bit offset. A lane is frame-locked within ``4 * METAFRAME_LENGTH + 8`` blocks

@@ -153,8 +153,10 @@ sources, in this order of priority.
        pulse follows
    * - a top-up from the shared pool
      - after the fabric starts a segment on a channel that has not borrowed,
-       while the pool has a unit; from the cycle after the segment start, in
-       the first cycle with no grant return, lowest channel first
+       while the pool has a unit; at the earliest in the fourth cycle after
+       the segment's first beat is taken, later while that beat waits in the
+       ingress buffer; then in the first cycle with no grant return, lowest
+       waiting channel first
    * - a configuration command
      - once the command has executed and its response is buffered, in a
        cycle that no grant return or top-up takes
@@ -182,7 +184,9 @@ Receive credits
 The fabric gives the bridge credits on ``rx_credit_valid`` and
 ``rx_credit_channel``. The bridge starts with none after reset and holds at
 most 15 per channel. A pulse that would take a channel above 15 is ignored.
-Pulses in reset are ignored.
+Pulses in reset are ignored. ``rst_n`` is released internally at the second
+rising edge of ``core_clk`` after it rises. From that edge the ports take
+transfers and receive credit pulses count.
 
 Configuration commands
 ----------------------
@@ -222,6 +226,9 @@ high, ``m_rx_tuser`` low and ``m_rx_tdest`` equal to ``CHANNELS-1``. A write
 to a read-only register does nothing and is not an error. A register write and
 a data burst never share a resource, so their order does not matter, but a
 write to CONTROL restarts the lanes, which the link sees as an alignment loss.
+Bursts granted before the write that have not reached the far die are lost,
+and the far die closes their open packets, so write CONTROL while the transmit
+stream is idle.
 
 Registers
 ---------
@@ -248,8 +255,8 @@ Registers
    * - ``02``
      - RX_RESERVE
      - read, write
-     - ``0000_003C``
-     - bits 6:0 receive reserve in blocks (60)
+     - ``0000_0049``
+     - bits 6:0 receive reserve in blocks (73)
    * - ``03``
      - XOFF_THRESHOLD
      - read, write
@@ -300,6 +307,11 @@ Integration notes
 * Each PHY crossing, from this block's pins to the far die's pins and back,
   may take at most 8 core cycles. The receive reserve is derived from that
   figure. A longer PHY needs a larger RX_RESERVE.
+* The receive reserve also assumes a far die built like this block. It stops
+  granting within 20 cycles of decoding the stop bit, holds at most four
+  blocks in its burst former, and takes at most 30 cycles from its burst
+  former to its pins. A far die with more of any of these needs a larger
+  RX_RESERVE.
 * The PHY keeps ``rx_rst_a_n`` or ``rx_rst_b_n`` low while its group's
   clock is not running, and for at least 4 clock cycles once it runs.
 * With ``CHANNELS`` above 64 the channel tag is 7 bits wide on both streams.

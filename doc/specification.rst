@@ -190,9 +190,9 @@ bit of that page changes and cleared when the page is sent. Control words take
 turns. The even ones send the page that a rotation pointer names and advance
 that pointer, whatever the odd ones send. The odd ones send the next changed
 page in round-robin order after the last changed page sent, or the rotation
-page when no page has changed. The rotation needs its own pointer: rotating
-from the last page sent would starve a page while another page changes before
-every word. A change is therefore sent
+page when no page has changed, without advancing the pointer. The rotation
+needs its own pointer: rotating from the last page sent would starve a page
+while another page changes before every word. A change is therefore sent
 within ``2 * PAGES`` control words, and every page within ``2 * PAGES``
 control words whatever changes.
 
@@ -209,13 +209,14 @@ Ingress and blocks
 ~~~~~~~~~~~~~~~~~~
 
 ``tx_ingress`` accepts beats when ``s_tx_tready`` is high. Beats of one
-channel form segments: a segment ends at ``tlast`` or at its sixteenth beat.
-A segment fills one block. The fabric needs one transmit credit for every
-segment that it starts (see Credits), and the bridge expects a segment's
-beats contiguous: a beat for another channel before ``tlast`` or the
-sixteenth beat closes the open segment. The fabric must not do this, and the
-bridge counts it as a protocol error. ``tkeep`` must be all ones on every
-beat but a ``tlast`` beat, on which it must be contiguous from bit 0.
+channel form segments: a segment ends at ``tlast`` or at its sixteenth beat. A
+segment fills one block. The fabric needs one transmit credit for every
+segment that it starts (see Credits), and the bridge expects a segment's beats
+contiguous: a beat for another channel before ``tlast`` or the sixteenth beat
+closes the open segment. The fabric must not do this. The bridge then sends
+the beats so far as a burst without EOP, which the far die discards, and
+carries on. ``tkeep`` must be all ones on every beat but a ``tlast`` beat, on
+which it must be contiguous from bit 0.
 
 Beat ``b`` of block ``k`` is stored in bank ``b mod 8`` at address
 ``2k + (b div 8)``. A burst therefore sweeps all eight banks.
@@ -356,9 +357,10 @@ metaframe spacing, the one that gave word lock being the first. It loses
 frame lock after four missed sync words in a row, or with word lock, and then
 keeps word lock and waits for the next sync word at its boundary. A lane that
 misses a sync word before it is frame-locked drops word lock and searches
-again. A word-locked lane that has not reached frame lock after five
-metaframes also drops word lock, which ends a word lock kept through a frame
-lock loss at a boundary that has since moved.
+again. A word-locked lane that has not reached frame lock within five
+metaframes of its word lock or of its last loss of frame lock also drops word
+lock, which ends a word lock kept through a frame lock loss at a boundary that
+has since moved.
 
 A lane therefore reaches frame lock at the fourth sync word after its search
 starts. Counted from the first block boundary at its pins after the later
@@ -374,8 +376,10 @@ names the bring-up run and the bring-up sweep that check them.
 
 The lane checks the CRC32 of each diagnostic word against
 its own CRC32 of the previous metaframe and reports a mismatch as a CRC32
-error, from the second metaframe after frame lock. A CRC32 error is a
-diagnostic and does not drop lock.
+error, from the diagnostic word that ends the metaframe after the one that the
+frame-locking sync word starts. A CRC32 error is a diagnostic and does not
+drop lock. The lane takes the block before each sync position as the
+diagnostic word, whatever it holds.
 
 Each lane passes every word on with its kind: data, stream control, sync,
 skip (any other framing word with bit 63 clear) or diagnostic. A block with an
@@ -415,9 +419,10 @@ Burst check
 control word once, with its fields and its check result. The first control
 word after alignment cannot be checked, because the words before it were not
 seen. It is reported as failing but not counted as a CRC24 error, and the
-burst that it opens is discarded. It pairs the data
-words after a burst control word into beats. A checked control word also
-updates the received calendar.
+burst that it opens is discarded. Two stream control words closer than four
+words apart, which only a wire error makes, may count as one CRC24 error. It
+pairs the data words after a burst control word into beats. A checked control
+word also updates the received calendar.
 
 Reassembly
 ~~~~~~~~~~
@@ -433,7 +438,9 @@ cycle.
 A burst is discarded, and its block returned, in these cases:
 
 * its closing control word fails the CRC24 check;
-* the opening control word failed the CRC24 check, so its owner is unknown;
+* the opening control word failed the CRC24 check, so its owner is unknown (a
+  failed control word opens a burst only if its burst bit is set as
+  received);
 * it arrives for a channel that is discarding until its next SOP;
 * it has SOP clear for a channel with no open packet;
 * it has more than 16 beats, or fewer than 16 without EOP (the open packet is
@@ -444,8 +451,9 @@ A burst is discarded, and its block returned, in these cases:
 
 A burst with SOP set for a channel whose packet is still open is kept: the
 open packet is closed with an error first, and the new packet starts. A CRC24
-failure or an alignment loss closes every packet that is open at that
-moment. Each such channel gets an error-marked last beat on the receive
+failure or an alignment loss closes every packet that is open at that moment.
+A packet is open from its first kept burst, so one with no kept burst gets no
+close beat. Each such channel gets an error-marked last beat on the receive
 stream, and discards its bursts until its next SOP. The close is made by
 ``rx_egress``: once the channel's queued blocks of the broken packet have been
 sent, it sends one beat with ``m_rx_tlast`` and ``m_rx_tuser`` high,
@@ -502,7 +510,8 @@ units in its loop and runs at full rate, and an idle channel settles at one
 credit with nothing borrowed. A grant-return credit always takes the port in
 its cycle. Top-ups and the initial credits take the free cycles, lowest
 channel first, and configuration credits take the cycles that top-ups leave.
-A top-up leaves no earlier than the cycle after its segment start.
+A top-up leaves no earlier than the fourth cycle after its segment's first
+beat is taken.
 
 Configuration credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -658,25 +667,35 @@ can arrive after the stop bit is raised. The round trip, in core cycles:
      - 8
    * - the far die's XOFF bound
      - 20
-   * - two bursts already in the far die's burst former
-     - 34
+   * - the far die's transmit pipeline, burst former to pins
+     - 30
    * - PHY and package, far die to this die
      - 8
    * - our receive pipeline, pins to a block, with two words of lane skew
      - 30
    * - total
-     - 147
+     - 143
 
 Each PHY crossing is taken as at most 8 core cycles. The PHY owner must keep
-within this figure, and the interface specification states it. With 32-byte
-bursts each burst takes a whole block, one every 2.5 cycles, so 147 cycles
-bring at most 59 blocks. The receive reserve is 60 blocks after reset and can
-be raised or lowered by the RX_RESERVE register. The stop bit is raised when
-the free count falls to the reserve.
+within this figure, and the interface specification states it. The fastest
+stream of blocks comes from packets of 16 bytes or less. Each is a one-beat
+burst of four words (control word, two data words and one fill word), 268
+bits at 128 bits a cycle, so a block arrives every 2.1 cycles and 143 cycles
+bring at most 69 blocks. The far die's burst former holds up to four blocks
+between grant and release when it stops granting, and those follow, so at
+most 73 blocks arrive after the stop bit is raised.
+
+The receive reserve is 73 blocks after reset and can be raised or lowered by
+the RX_RESERVE register. The stop bit is raised when the free count falls to
+the reserve. The figure assumes a far die built like this block, with an XOFF
+bound of 20 cycles, a burst former of four blocks and a transmit pipeline of
+30 cycles. A far die with more of any of these needs a larger RX_RESERVE.
 
 Per-channel thresholds act above the reserve. A data channel is XOFF in the
 calendar that this side sends when it has ``XOFF_THRESHOLD`` or more blocks
-queued (4 after reset), and XON otherwise.
+queued (4 after reset), and XON otherwise. A block counts as queued until the
+egress takes it, with up to two other blocks, closes or responses still ahead
+of it.
 
 Throughput
 ~~~~~~~~~~
@@ -706,7 +725,8 @@ reset inactive.
      - 4 cycles of ``core_clk`` with both rx clocks running
      - resets every domain, drops ``s_tx_tready``, ``m_rx_tvalid`` and
        ``tx_credit_valid`` at once, clears all credits (the fabric must clear
-       its own credit state with it), empties every queue
+       its own credit state with it), empties every queue; ``link_up`` is low
+       from the first rising edge of ``core_clk`` after ``rst_n`` falls
    * - ``rx_rst_a_n``
      - 4 cycles of ``rx_clk_a``
      - resets lanes 0 to 3 capture and FIFO write side; the FIFO read sides
@@ -727,8 +747,10 @@ aligned again. The transmit lanes keep running through a group reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_tx_tready``, ``m_rx_tvalid`` and ``tx_credit_valid`` are gated by the
-asynchronously asserted reset, and ``rx_credit_valid`` is ignored. In the
-first cycle after ``rst_n`` is released internally the ports are ready again.
+asynchronously asserted reset, and ``rx_credit_valid`` is ignored. ``rst_n``
+is released internally at the second rising edge of ``core_clk`` after it
+rises. From that edge the ports take transfers and receive credit pulses
+count.
 
 Size
 ----
