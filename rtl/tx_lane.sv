@@ -147,11 +147,21 @@ module tx_lane
   end
 
   // Send all ones in the first diagnostic word after a reset or restart. A restart leaves crc_q
-  // running, since a framing that stays in place still ends its metaframe.
+  // running, since a framing that stays in place still ends its metaframe. A diagnostic word loaded
+  // in the restart's own cycle was formed before it, so its update must not replace the ones.
+  logic restart_q;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      restart_q <= 1'b0;
+    else
+      restart_q <= restart;
+  end
+
   always_ff @(posedge clock) begin
     if (reset || restart)
       previous_crc_q <= CRC_ONES;
-    else if (payload_valid_q && kind_q == FRAME_DIAGNOSTIC)
+    else if (payload_valid_q && kind_q == FRAME_DIAGNOSTIC && !restart_q)
       previous_crc_q <= crc_q;
   end
 
