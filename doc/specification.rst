@@ -109,7 +109,12 @@ all ones, no final inversion, bits taken from bit 63 down to bit 0 of each
 word) over bits 63:0 of every block of the previous metaframe of that lane,
 taken before inversion, from its sync word to the word before the diagnostic
 word. The first diagnostic word after a restart carries all ones, and the
-receiver does not check it.
+receiver does not check it. A diagnostic word that a lane has already formed
+when the restart comes keeps its CRC32, and the next one carries all ones. A
+restart leaves the running CRC32 alone, so when a CONTROL write keeps the
+framing in place, the word after the all-ones word carries the CRC32 of the
+metaframe that the all-ones word ends. A far die that stays locked through
+such a write counts the all-ones word as one CRC32 error.
 
 Control words
 ~~~~~~~~~~~~~
