@@ -218,6 +218,15 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 after detailed routing
      - 20,071.9 (global routing)
+   * - ``closure-sixth``
+     - ``f1c9d01``, release 1.2's RTL from an empty folder
+     - the ECO stage, which had not ended when the record landed
+     - +0.06 (global routes), +11.63 (routed, extracted)
+     - 0.0 (global routes)
+     - +10.1 (FF, global routes), -0.17 (``rx_clk_b``, FF, routed)
+     - 0
+     - 0 after detailed routing
+     - 20,077.3 (global routing)
 
 Release 1.1 is commit ``2a20b71``, with the layout of run
 ``closure-fifth``. ``release-1.1.rst`` is its release note.

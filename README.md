@@ -30,11 +30,17 @@ offsets. Bring-up at the default metaframe of 2,048 blocks takes at most 4.0
 metaframes to frame lock and 5.0 to `link_up` from any offset, against up to
 49 and 50 in release 1.1 (`make bringup-sweep`). The transmit lanes register
 their word's ones count, so the rtl check no longer needs a `[[retimed]]`
-entry for the running disparity. The RTL is frozen again at commit
-`fcce724`. Run `sync-lock-first` took it from an empty folder through
-detailed routing, and its ECO stage's router ran out of memory, so release
-1.2 has no final layout yet. Its closing run and release run are still to
-come.
+entry for the running disparity. The receive reserve resets to 73 blocks,
+derived at one-beat bursts with the far die's transmit pipeline and burst
+former (specification, Receive reserve), where 60 let a far die that obeys
+the stop bit overrun the receive pool. The first diagnostic word after a
+reset or a CONTROL write carries all ones, and a CONTROL write that keeps the
+framing in place keeps its metaframe's CRC32. The RTL is frozen at commit
+`f1c9d01`. Run `closure-sixth` took it from an empty folder through
+detailed routing with no violation, and its routed, extracted wires met
+setup at every corner (+11.6 ps at SS) with hold 0.17 ps short on
+`rx_clk_b` at FF before the ECO. Its ECO stage was still running when this
+record landed, so release 1.2 has no final layout and no sign-off run yet.
 
 ## Targets and results
 
@@ -66,7 +72,7 @@ table after it gives what release 1.2's RTL and bench have reached so far.
 | Power | | 232.1 mW on the workload, 23.6 mW of it in the clock (estimates) | `closure-fifth` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass; every own check passes | `closure-fifth` |
 
-Release 1.2 so far, on the RTL of commit `fcce724`:
+Release 1.2 so far, on the RTL of commit `f1c9d01`:
 
 | Target | Specification | Release 1.1 | Release 1.2 so far | Run |
 |---|---|---|---|---|
@@ -74,15 +80,19 @@ Release 1.2 so far, on the RTL of commit `fcce724`:
 | `link_up` from any bit offset, 2,048 blocks | 7 metaframes | 50.0 metaframes | 4.9975 metaframes | `make bringup-sweep` |
 | False frame lock | none | none seen | none seen in 72 bring-ups | `make bringup-sweep` |
 | Bench bring-up run | 6 and 7 metaframes | 34.0 and 35.0, a miss | 3.999 and 4.997 | bench run `bringup` |
+| Receive pool at one-beat bursts, far die obeying the stop bit | no overflow | reserve 60: the pool overran in round 3, DISCARD_COUNT 2 | reserve 73: least free count 11 | bench run `credits` |
+| First diagnostic word after a reset or CONTROL write | all ones | `0000_0000` | `FFFF_FFFF` at all 9 writes of the restart sweep | bench runs `bringup` and `config` |
 | Throughput at 2,048 blocks | a beat on 90% of cycles | 92.8% and 92.6% with `+metaframe=2048` (bench guide of release 1.1) | 92.8% transmit, 92.7% receive | bench run `workload` |
 | Running disparity | every bit changes | bit 3 of six lanes never changed (run `route-second`) | -127 and +64 reached on every lane | bench run `saturation` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 98.8% and 98.7% | 98.8% and 98.7% | `signoff run --only coverage` |
-| Synthesized cells | | 116,396 | 124,474 | `make synth`, run `sync-lock-first` |
-| Layout | every target of release 1.1 | met (`closure-fifth`) | not reached: the ECO stage's router ran out of memory | run `sync-lock-first` |
+| Synthesized cells | | 116,396 | 124,630 | run `closure-sixth` |
+| Layout | every target of release 1.1 | met (`closure-fifth`) | routed with no violation; ECO stage, final database and sign-off not reached | run `closure-sixth` |
 
 The release 1.1 figures of the first three rows come from the same sweep run
-on release 1.1's RTL (`tb/README.rst`, section Results).
+on release 1.1's RTL, and those of the receive pool and the diagnostic word
+from the bench runs with the files of commit `2147513` (`tb/README.rst`,
+section Results).
 
 `CHANNELS` is 48. No allowed setting comes near the planned 50,000
 instances; the specification's section Size gives the corrected figure and
@@ -106,8 +116,10 @@ It runs `signoff run` on the lock, design and bench checks, the mutants and
 the coverage, the reference model's tests, the four-state reset check, the
 bring-up sweep and its failing case, the flow through global placement with
 its floorplan and scan checks, and `signoff run --early` on the placed
-database. `.ci/run` installs pytest and calls it. A run from a clean clone
-took 31 minutes on 8 cores beside an ECO routing session.
+database. `.ci/run` installs pytest and calls it. A run from a clean clone of
+commit `c0205d1` took 31 minutes on 8 cores beside an ECO routing session. On
+the RTL and bench of commit `f1c9d01` each of its parts passed when run by
+itself in the working checkout, and no clean-clone run was made.
 
 `make signoff` rebuilds everything from the sources to GDS and the views,
 then runs the whole `signoff run` and, beside it, the project's own checks
@@ -122,8 +134,10 @@ loads every routed net. The closing run kept every flow stage and view and
 took 1 hour 14 minutes for the own checks and `signoff run`, at a peak of
 17.0 GB. In run `sync-lock-first` on release 1.2's RTL, detailed routing
 took 72 minutes at a router peak of 39.3 GB, and the ECO stage's router
-needed more than 44 GB, more than this 48 GB machine could give beside its
-other work.
+needed more than 44 GB on 8 threads, more than this 48 GB machine could give
+beside its other work. In run `closure-sixth` the flow took 3 hours 26
+minutes from synthesis to the end of the detailed routing stage, of which
+detailed routing took 2 hours 8 minutes at a router peak of 39.5 GB.
 `doc/flow.rst` lists every target and the project's own checks.
 
 To rebuild a release, check out its commit, link `build/` to an empty folder
@@ -161,26 +175,32 @@ block in both polarities, `make bringup-sweep` over all 67 offsets on every
 lane with the 64 and 4,095 block cases, a relock and a far die that ignores
 the stop bit, both run first on release 1.1's RTL, where they fail, the
 saturation run reaching -127 and +64 on every lane, the workload at 2,048
-blocks, the RTL freeze at `fcce724`, `make receive-pins` for the receive pin
-slacks at SS, TT and FF in `make signoff`, a setup repair after the
-incremental global route, and an ECO routing session that works out every
-pin's access points, routes again the nets that DRT-1231 came from, and
-leaves no database behind when it fails.
+blocks, `make receive-pins` for the receive pin slacks at SS, TT and FF in
+`make signoff`, a setup repair after the incremental global route, and an
+ECO routing session that works out every pin's access points, routes again
+the nets that DRT-1231 came from, and leaves no database behind when it
+fails. Since then the receive reserve is derived at one-beat bursts and
+resets to 73 blocks, the first diagnostic word after a reset or a CONTROL
+write carries all ones, the bench checks both at its ports (runs `credits`,
+`bringup` and `config`, each failing on the earlier files), its monitor
+locks its lanes from the sync word, and the RTL is frozen again at
+`f1c9d01`. The specification and the interface specification now state the
+top-up timing, the rotation pointer, a cut segment, queued blocks, a failed
+control word's burst bit, CONTROL writes with bursts in flight, the first
+checked diagnostic word, the five-metaframe timeout, closes, close control
+words and the resets as the design behaves.
 
-Open for release 1.2: the layout. In run `sync-lock-first` the ECO stage's
-routing session ran three iterations without DRT-1231 but needed more than
-44 GB in its fourth on 8 threads, and was stopped. The stage now runs its
-sessions apart, leaves macro pins out of its search for nets to route
-again, and routes on 4 threads. The memory grew with that iteration's
-workers, not with the number of nets, and the session has not yet run on 4
-threads, so whether it now fits is open. That miss and the ECO routing
-case, which does not reproduce DRT-1231 on its small window, stand in
-`signoff/pending`. The routed database of run `sync-lock-first` is in
-`runs/sync-lock-first.png`. The closing run from an
-empty folder, the release run and the hand-off views of release 1.2 are
-still to come, and so are the power, IR drop and timing figures of its
-layout. The signoff rtl check has not yet run without the `[[retimed]]`
-entry.
+Open for release 1.2: the final layout and its sign-off. Run `closure-sixth`
+reached the ECO stage (`runs/closure-sixth.rst`). The ECO stage's
+routing session on 4 threads has not run to its end on release 1.2, so
+whether it fits in the machine's memory is open. That miss and the ECO
+routing case, which does not reproduce DRT-1231 on its small window, stand
+in `signoff/pending`. The closing run, the release run and the hand-off
+views of release 1.2 are still to come, and so are the power, IR drop and
+timing figures of its layout. The signoff rtl check has not yet run without
+the `[[retimed]]` entry. The credits run fails with seed 3 on this RTL and on
+that of commit `2147513`, which the sign-off bench, on seed 1, does not show
+(`tb/README.rst`, Limits).
 
 Closed by release 1.1 (run `closure-fifth`): the receive capture columns
 with their short clock path, the receive lanes sized by their slacks with
