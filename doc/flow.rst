@@ -156,7 +156,7 @@ session with 4.2 GB, and the router, at 42.6 GB in its fourth iteration, was
 killed for memory. Alone on 8 threads it then passed 44 GB in that
 iteration, whose workers follow the guides, and was stopped again. The
 session has not yet run to its end on 4 threads (run ``closure-sixth``
-reached the stage's repair session).
+stopped it by hand at 20.7 GB in its first iteration).
 
 Once the routing session has ended and freed its memory, the router's rule
 checker (``drt::check_drc``) looks at the boxes around the rerouted nets in

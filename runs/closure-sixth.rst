@@ -7,9 +7,9 @@ The RTL adds two changes to that of run ``sync-lock-first``: the receive
 reserve resets to 73 blocks, and each transmit lane sends all ones in the
 first diagnostic word after a reset or a CONTROL write, without clearing
 the running CRC32 of a metaframe that the write leaves in place. The flow
-scripts are those of run ``sync-lock-first``. The pass reached the ECO stage, which was
-still running when this record landed, so it has no final database and no
-sign-off run. The picture shows its routed database, before the ECO.
+scripts are those of run ``sync-lock-first``. The pass reached the ECO stage's routing
+session, which was stopped in its first iteration, so it has no final
+database and no sign-off run. The picture shows its routed database, before the ECO.
 
 .. image:: closure-sixth.png
    :width: 350
@@ -79,8 +79,10 @@ setup met at both corners and hold short by 0.17 ps at FF on ``rx_clk_b``::
 
 The forwarded clocks needed no change (``tx_clk_a`` setup 13.9 ps and hold
 29.3 ps, ``tx_clk_b`` 18.9 and 24.7 ps). The routing session on 4 threads,
-which run ``sync-lock-first`` never completed, had not started when this
-record landed.
+which run ``sync-lock-first`` never completed, took 51 nets, ran pin access
+and reached 20.7 GB 5.5 minutes into its first iteration. It was then stopped
+by hand, so that a clean-clone run of ``make ci`` could finish beside it
+before the session ended, and the pass has no ECO database.
 
 Results
 -------

@@ -39,8 +39,9 @@ framing in place keeps its metaframe's CRC32. The RTL is frozen at commit
 `f1c9d01`. Run `closure-sixth` took it from an empty folder through
 detailed routing with no violation, and its routed, extracted wires met
 setup at every corner (+11.6 ps at SS) with hold 0.17 ps short on
-`rx_clk_b` at FF before the ECO. Its ECO stage was still running when this
-record landed, so release 1.2 has no final layout and no sign-off run yet.
+`rx_clk_b` at FF before the ECO. Its ECO stage's
+routing session was stopped in its first iteration, so release 1.2 has no
+final layout and no sign-off run yet.
 
 ## Targets and results
 
