@@ -118,9 +118,8 @@ the coverage, the reference model's tests, the four-state reset check, the
 bring-up sweep and its failing case, the flow through global placement with
 its floorplan and scan checks, and `signoff run --early` on the placed
 database. `.ci/run` installs pytest and calls it. A run from a clean clone of
-commit `c0205d1` took 31 minutes on 8 cores beside an ECO routing session. On
-the RTL and bench of commit `f1c9d01` each of its parts passed when run by
-itself in the working checkout, and no clean-clone run was made.
+commit `a81209d` passed in 41 minutes on 8 cores beside an ECO routing
+session.
 
 `make signoff` rebuilds everything from the sources to GDS and the views,
 then runs the whole `signoff run` and, beside it, the project's own checks
