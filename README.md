@@ -200,7 +200,8 @@ views of release 1.2 are still to come, and so are the power, IR drop and
 timing figures of its layout. The signoff rtl check has not yet run without
 the `[[retimed]]` entry. The credits run fails with seed 3 on this RTL and on
 that of commit `2147513`, which the sign-off bench, on seed 1, does not show
-(`tb/README.rst`, Limits).
+(`tb/README.rst`, Limits), and one shift mode hold path misses by 10.23 ps at
+SS on the global routes of `closure-sixth`. Both stand in `signoff/pending`.
 
 Closed by release 1.1 (run `closure-fifth`): the receive capture columns
 with their short clock path, the receive lanes sized by their slacks with
