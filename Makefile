@@ -139,7 +139,7 @@ scan-shift-case: final
 # Rebuild every result from the sources and sign it off: the project's own checks and their failing cases, one by
 # one beside the command. A failing measurement would stop make before the rest of physical-reports, so each runs alone.
 OWN_CHECKS = $(PHYSICAL_REPORTS) receive-pins scan-shift scan-data-hold handoff-sdc-check xoff-latency bringup-sweep xcheck
-OWN_CASES = report-cases receive-pins-case stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case bringup-sweep-case xcheck-case flow-check-cases
+OWN_CASES = report-cases receive-pins-case stream-gds-case scan-shift-case scan-data-hold-case handoff-sdc-case xoff-latency-case bringup-sweep-case link-loss-case xcheck-case flow-check-cases
 OWN_LOG = $(FLOW_BUILD)/own_checks.log
 
 .PHONY: own-checks
@@ -219,3 +219,8 @@ bringup-sweep: $(SWEEP_BUILD)/sweep.done
 # Show that the sweep report fails on broken logs
 bringup-sweep-case: $(SWEEP_BUILD)/sweep.done
 	bash tests/cases/bringup_sweep/run.sh $(SWEEP_BUILD) $(SWEEP_BUILD)/cases
+
+# Show that the bench's link loss bound fails a receiver that needs a fifth missed sync word
+.PHONY: link-loss-case
+link-loss-case:
+	bash tests/cases/link_loss/run.sh build/link-loss-case
