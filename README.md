@@ -198,10 +198,18 @@ routing case, which does not reproduce DRT-1231 on its small window, stand
 in `signoff/pending`. The closing run, the release run and the hand-off
 views of release 1.2 are still to come, and so are the power, IR drop and
 timing figures of its layout. The signoff rtl check has not yet run without
-the `[[retimed]]` entry. The credits run fails with seed 3 on this RTL and on
-that of commit `2147513`, which the sign-off bench, on seed 1, does not show
-(`tb/README.rst`, Limits), and one shift mode hold path misses by 10.23 ps at
-SS on the global routes of `closure-sixth`. Both stand in `signoff/pending`.
+the `[[retimed]]` entry. One shift mode hold path misses by 10.23 ps at SS
+on the global routes of `closure-sixth`, which stands in `signoff/pending`.
+
+The credits run's failure with `+seed=3` came from the bench. It gave
+`link_up` 300 cycles to fall after the switch to the far die, and with that
+seed the switch keeps every lane's block boundary, so the lanes lose frame
+lock only at the fourth missed sync word, and `link_up` fell after 953
+cycles, as the specification's lane lock requires. The bench now derives its
+bound from that rule (1,103 cycles at 64 blocks), and the credits and
+far_die runs pass with seeds 1 to 6 (`tb/README.rst`, Link loss after a
+switch). `make link-loss-case` shows the bound failing a receiver that needs
+a fifth missed sync word.
 
 Closed by release 1.1 (run `closure-fifth`): the receive capture columns
 with their short clock path, the receive lanes sized by their slacks with
