@@ -46,18 +46,18 @@ set fabric_inputs [get_ports {s_tx_tvalid s_tx_tdata[*] s_tx_tkeep[*] s_tx_tlast
 set fabric_outputs [get_ports {s_tx_tready tx_credit_valid tx_credit_channel[*] m_rx_tvalid m_rx_tdata[*] m_rx_tkeep[*] m_rx_tlast m_rx_tuser m_rx_tdest[*] link_up link_error}]
 switch -- $::ilkn_bridge_corner {
   SS {
-    # core_clk reaches tx_lanes[1].tx.crc_q[1]_reg/CLK at 240.542 ps early and 281.706 ps late
-    set_input_delay -clock core_clk -max 681.706 $fabric_inputs
-    set_input_delay -clock core_clk -min 240.542 $fabric_inputs
-    set_output_delay -clock core_clk -max 78.294 $fabric_outputs
-    set_output_delay -clock core_clk -min -240.542 $fabric_outputs
+    # core_clk reaches rx_queue_manager.next_meta_table[364]_reg/CLK at 247.674 ps early and 290.750 ps late
+    set_input_delay -clock core_clk -max 690.750 $fabric_inputs
+    set_input_delay -clock core_clk -min 247.674 $fabric_inputs
+    set_output_delay -clock core_clk -max 69.250 $fabric_outputs
+    set_output_delay -clock core_clk -min -247.674 $fabric_outputs
   }
   FF {
-    # core_clk reaches align.deskew[0].word_q[2][4]_reg/CLK at 167.788 ps early and 196.724 ps late
-    set_input_delay -clock core_clk -max 596.724 $fabric_inputs
-    set_input_delay -clock core_clk -min 167.788 $fabric_inputs
-    set_output_delay -clock core_clk -max 163.276 $fabric_outputs
-    set_output_delay -clock core_clk -min -167.788 $fabric_outputs
+    # core_clk reaches queue.head[436]_reg/CLK at 173.283 ps early and 202.550 ps late
+    set_input_delay -clock core_clk -max 602.550 $fabric_inputs
+    set_input_delay -clock core_clk -min 173.283 $fabric_inputs
+    set_output_delay -clock core_clk -max 157.450 $fabric_outputs
+    set_output_delay -clock core_clk -min -173.283 $fabric_outputs
   }
 }
 
@@ -84,38 +84,38 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 switch -- $::ilkn_bridge_corner {
   SS {
-    # core_clk reaches tx_lanes[1].tx.crc_q[1]_reg/CLK at 240.542 ps early and 281.706 ps late
-    # rx_clk_a reaches rx_lanes[2].capture.entry_q[123]_reg/CLK at 165.205 ps early and 196.281 ps late
-    # rx_clk_b reaches rx_lanes[5].capture.entry_q[252]_reg/CLK at 149.024 ps early and 177.775 ps late
-    set_input_delay -clock core_clk -max 681.706 $core_scan_inputs
-    set_input_delay -clock core_clk -min 240.542 $core_scan_inputs
-    set_output_delay -clock core_clk -max 78.294 $core_scan_outputs
-    set_output_delay -clock core_clk -min -240.542 $core_scan_outputs
-    set_input_delay -clock rx_clk_a -max 596.281 [get_ports {scan_in[6]}]
-    set_input_delay -clock rx_clk_a -min 165.205 [get_ports {scan_in[6]}]
-    set_output_delay -clock rx_clk_a -max 163.719 [get_ports {scan_out[6]}]
-    set_output_delay -clock rx_clk_a -min -165.205 [get_ports {scan_out[6]}]
-    set_input_delay -clock rx_clk_b -max 577.775 [get_ports {scan_in[7]}]
-    set_input_delay -clock rx_clk_b -min 149.024 [get_ports {scan_in[7]}]
-    set_output_delay -clock rx_clk_b -max 182.225 [get_ports {scan_out[7]}]
-    set_output_delay -clock rx_clk_b -min -149.024 [get_ports {scan_out[7]}]
+    # core_clk reaches rx_queue_manager.next_meta_table[364]_reg/CLK at 247.674 ps early and 290.750 ps late
+    # rx_clk_a reaches rx_lanes[3].capture.entry_q[195]_reg/CLK at 165.053 ps early and 195.290 ps late
+    # rx_clk_b reaches rx_lanes[5].capture.entry_q[40]_reg/CLK at 149.183 ps early and 177.293 ps late
+    set_input_delay -clock core_clk -max 690.750 $core_scan_inputs
+    set_input_delay -clock core_clk -min 247.674 $core_scan_inputs
+    set_output_delay -clock core_clk -max 69.250 $core_scan_outputs
+    set_output_delay -clock core_clk -min -247.674 $core_scan_outputs
+    set_input_delay -clock rx_clk_a -max 595.290 [get_ports {scan_in[6]}]
+    set_input_delay -clock rx_clk_a -min 165.053 [get_ports {scan_in[6]}]
+    set_output_delay -clock rx_clk_a -max 164.710 [get_ports {scan_out[6]}]
+    set_output_delay -clock rx_clk_a -min -165.053 [get_ports {scan_out[6]}]
+    set_input_delay -clock rx_clk_b -max 577.293 [get_ports {scan_in[7]}]
+    set_input_delay -clock rx_clk_b -min 149.183 [get_ports {scan_in[7]}]
+    set_output_delay -clock rx_clk_b -max 182.707 [get_ports {scan_out[7]}]
+    set_output_delay -clock rx_clk_b -min -149.183 [get_ports {scan_out[7]}]
   }
   FF {
-    # core_clk reaches align.deskew[0].word_q[2][4]_reg/CLK at 167.788 ps early and 196.724 ps late
-    # rx_clk_a reaches rx_lanes[2].capture.entry_q[239]_reg/CLK at 115.514 ps early and 135.991 ps late
-    # rx_clk_b reaches rx_lanes[5].capture.entry_q[26]_reg/CLK at 100.354 ps early and 117.849 ps late
-    set_input_delay -clock core_clk -max 596.724 $core_scan_inputs
-    set_input_delay -clock core_clk -min 167.788 $core_scan_inputs
-    set_output_delay -clock core_clk -max 163.276 $core_scan_outputs
-    set_output_delay -clock core_clk -min -167.788 $core_scan_outputs
-    set_input_delay -clock rx_clk_a -max 535.991 [get_ports {scan_in[6]}]
-    set_input_delay -clock rx_clk_a -min 115.514 [get_ports {scan_in[6]}]
-    set_output_delay -clock rx_clk_a -max 224.009 [get_ports {scan_out[6]}]
-    set_output_delay -clock rx_clk_a -min -115.514 [get_ports {scan_out[6]}]
-    set_input_delay -clock rx_clk_b -max 517.849 [get_ports {scan_in[7]}]
-    set_input_delay -clock rx_clk_b -min 100.354 [get_ports {scan_in[7]}]
-    set_output_delay -clock rx_clk_b -max 242.151 [get_ports {scan_out[7]}]
-    set_output_delay -clock rx_clk_b -min -100.354 [get_ports {scan_out[7]}]
+    # core_clk reaches queue.head[436]_reg/CLK at 173.283 ps early and 202.550 ps late
+    # rx_clk_a reaches rx_lanes[3].capture.entry_q[155]_reg/CLK at 114.273 ps early and 133.814 ps late
+    # rx_clk_b reaches rx_lanes[5].capture.entry_q[136]_reg/CLK at 100.582 ps early and 117.919 ps late
+    set_input_delay -clock core_clk -max 602.550 $core_scan_inputs
+    set_input_delay -clock core_clk -min 173.283 $core_scan_inputs
+    set_output_delay -clock core_clk -max 157.450 $core_scan_outputs
+    set_output_delay -clock core_clk -min -173.283 $core_scan_outputs
+    set_input_delay -clock rx_clk_a -max 533.814 [get_ports {scan_in[6]}]
+    set_input_delay -clock rx_clk_a -min 114.273 [get_ports {scan_in[6]}]
+    set_output_delay -clock rx_clk_a -max 226.186 [get_ports {scan_out[6]}]
+    set_output_delay -clock rx_clk_a -min -114.273 [get_ports {scan_out[6]}]
+    set_input_delay -clock rx_clk_b -max 517.919 [get_ports {scan_in[7]}]
+    set_input_delay -clock rx_clk_b -min 100.582 [get_ports {scan_in[7]}]
+    set_output_delay -clock rx_clk_b -max 242.081 [get_ports {scan_out[7]}]
+    set_output_delay -clock rx_clk_b -min -100.582 [get_ports {scan_out[7]}]
   }
 }
 

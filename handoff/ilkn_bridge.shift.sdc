@@ -37,18 +37,18 @@ set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 switch -- $::ilkn_bridge_corner {
   SS {
-    # scan_clk reaches rx_lanes[1].decode.previous_crc_q[4]_reg/CLK at 312.062 ps early and 366.987 ps late
-    set_input_delay -clock scan_clk -max 1366.987 $scan_inputs
-    set_input_delay -clock scan_clk -min 312.062 $scan_inputs
-    set_output_delay -clock scan_clk -max 633.013 $scan_outputs
-    set_output_delay -clock scan_clk -min -312.062 $scan_outputs
+    # scan_clk reaches burst.next_burst[23]_reg/CLK at 311.837 ps early and 365.710 ps late
+    set_input_delay -clock scan_clk -max 1365.710 $scan_inputs
+    set_input_delay -clock scan_clk -min 311.837 $scan_inputs
+    set_output_delay -clock scan_clk -max 634.290 $scan_outputs
+    set_output_delay -clock scan_clk -min -311.837 $scan_outputs
   }
   FF {
-    # scan_clk reaches rx_lanes[6].decode.crc_q[29]_reg/CLK at 201.465 ps early and 233.029 ps late
-    set_input_delay -clock scan_clk -max 1233.029 $scan_inputs
-    set_input_delay -clock scan_clk -min 201.465 $scan_inputs
-    set_output_delay -clock scan_clk -max 766.971 $scan_outputs
-    set_output_delay -clock scan_clk -min -201.465 $scan_outputs
+    # scan_clk reaches rx_lanes[5].decode.word_q[26]_reg/CLK at 202.878 ps early and 236.689 ps late
+    set_input_delay -clock scan_clk -max 1236.689 $scan_inputs
+    set_input_delay -clock scan_clk -min 202.878 $scan_inputs
+    set_output_delay -clock scan_clk -max 763.311 $scan_outputs
+    set_output_delay -clock scan_clk -min -202.878 $scan_outputs
   }
 }
 
@@ -57,18 +57,18 @@ set other_inputs [get_ports {s_tx_tvalid s_tx_tdata[*] s_tx_tkeep[*] s_tx_tlast 
 set other_outputs [get_ports {s_tx_tready tx_credit_valid tx_credit_channel[*] m_rx_tvalid m_rx_tdata[*] m_rx_tkeep[*] m_rx_tlast m_rx_tuser m_rx_tdest[*] link_up link_error tx_lane*}]
 switch -- $::ilkn_bridge_corner {
   SS {
-    # scan_clk reaches rx_lanes[1].decode.previous_crc_q[4]_reg/CLK at 312.062 ps early and 366.987 ps late
-    set_input_delay -clock scan_clk -max 1366.987 $other_inputs
-    set_input_delay -clock scan_clk -min 312.062 $other_inputs
-    set_output_delay -clock scan_clk -max 633.013 $other_outputs
-    set_output_delay -clock scan_clk -min -312.062 $other_outputs
+    # scan_clk reaches burst.next_burst[23]_reg/CLK at 311.837 ps early and 365.710 ps late
+    set_input_delay -clock scan_clk -max 1365.710 $other_inputs
+    set_input_delay -clock scan_clk -min 311.837 $other_inputs
+    set_output_delay -clock scan_clk -max 634.290 $other_outputs
+    set_output_delay -clock scan_clk -min -311.837 $other_outputs
   }
   FF {
-    # scan_clk reaches rx_lanes[6].decode.crc_q[29]_reg/CLK at 201.465 ps early and 233.029 ps late
-    set_input_delay -clock scan_clk -max 1233.029 $other_inputs
-    set_input_delay -clock scan_clk -min 201.465 $other_inputs
-    set_output_delay -clock scan_clk -max 766.971 $other_outputs
-    set_output_delay -clock scan_clk -min -201.465 $other_outputs
+    # scan_clk reaches rx_lanes[5].decode.word_q[26]_reg/CLK at 202.878 ps early and 236.689 ps late
+    set_input_delay -clock scan_clk -max 1236.689 $other_inputs
+    set_input_delay -clock scan_clk -min 202.878 $other_inputs
+    set_output_delay -clock scan_clk -max 763.311 $other_outputs
+    set_output_delay -clock scan_clk -min -202.878 $other_outputs
   }
 }
 
@@ -130,14 +130,14 @@ set_false_path -hold -from $fabric_data_ports -to $first_entry_data_inputs
 set forwarded_clocks [get_ports {tx_clk_a tx_clk_b}]
 switch -- $::ilkn_bridge_corner {
   SS {
-    # scan_clk reaches rx_lanes[1].decode.previous_crc_q[4]_reg/CLK at 312.062 ps early and 366.987 ps late
-    set_output_delay -clock scan_clk -max 633.013 $forwarded_clocks
-    set_output_delay -clock scan_clk -min -312.062 $forwarded_clocks
+    # scan_clk reaches burst.next_burst[23]_reg/CLK at 311.837 ps early and 365.710 ps late
+    set_output_delay -clock scan_clk -max 634.290 $forwarded_clocks
+    set_output_delay -clock scan_clk -min -311.837 $forwarded_clocks
   }
   FF {
-    # scan_clk reaches rx_lanes[6].decode.crc_q[29]_reg/CLK at 201.465 ps early and 233.029 ps late
-    set_output_delay -clock scan_clk -max 766.971 $forwarded_clocks
-    set_output_delay -clock scan_clk -min -201.465 $forwarded_clocks
+    # scan_clk reaches rx_lanes[5].decode.word_q[26]_reg/CLK at 202.878 ps early and 236.689 ps late
+    set_output_delay -clock scan_clk -max 763.311 $forwarded_clocks
+    set_output_delay -clock scan_clk -min -202.878 $forwarded_clocks
   }
 }
 # The forwarded clock ports carry scan_clk in shift, which the PHY does not sample

@@ -220,7 +220,7 @@ folder gives the report lines and what followed from it.
      - 20,071.9 (global routing)
    * - ``closure-sixth``
      - ``f1c9d01``, release 1.2's RTL from an empty folder
-     - the ECO stage's routing session, stopped in its first iteration
+     - the final database; ``signoff run`` failed rtl and rebuilt
      - +0.06 (global routes), +11.63 (routed, extracted)
      - 0.0 (global routes)
      - +10.1 (FF, global routes), -0.17 (``rx_clk_b``, FF, routed)

@@ -36,12 +36,13 @@ former (specification, Receive reserve), where 60 let a far die that obeys
 the stop bit overrun the receive pool. The first diagnostic word after a
 reset or a CONTROL write carries all ones, and a CONTROL write that keeps the
 framing in place keeps its metaframe's CRC32. The RTL is frozen at commit
-`f1c9d01`. Run `closure-sixth` took it from an empty folder through
-detailed routing with no violation, and its routed, extracted wires met
-setup at every corner (+11.6 ps at SS) with hold 0.17 ps short on
-`rx_clk_b` at FF before the ECO. Its ECO stage's
-routing session was stopped in its first iteration, so release 1.2 has no
-final layout and no sign-off run yet.
+`f1c9d01`. Run `closure-sixth` laid it out from an empty folder to the
+final database, the GDS and the views (`runs/closure-sixth.rst`). Its
+`signoff run` ended SIGNOFF FAIL on two checks. The rebuilt check found the
+committed hand-off views to be release 1.1's, and this build's views are now
+in `handoff/`. The rtl check found 6,403 registers whose next states differ
+from the RTL, a failure whose cause is not traced and which stands in
+`signoff/pending`. The closing run and the release run are still to come.
 
 ## Targets and results
 
@@ -137,7 +138,11 @@ took 72 minutes at a router peak of 39.3 GB, and the ECO stage's router
 needed more than 44 GB on 8 threads, more than this 48 GB machine could give
 beside its other work. In run `closure-sixth` the flow took 3 hours 26
 minutes from synthesis to the end of the detailed routing stage, of which
-detailed routing took 2 hours 8 minutes at a router peak of 39.5 GB.
+detailed routing took 2 hours 8 minutes at a router peak of 39.5 GB. Its ECO
+stage took 2 hours 58 minutes, with a routing session on 4 threads of 2
+hours 2 minutes at a peak of 41.4 GB, so it needs the machine to itself.
+`make signoff` then took about 1 hour 55 minutes for the final database,
+the GDS, the views, the own checks and `signoff run`.
 `doc/flow.rst` lists every target and the project's own checks.
 
 To rebuild a release, check out its commit, link `build/` to an empty folder
@@ -190,16 +195,17 @@ control word's burst bit, CONTROL writes with bursts in flight, the first
 checked diagnostic word, the five-metaframe timeout, closes, close control
 words and the resets as the design behaves.
 
-Open for release 1.2: the final layout and its sign-off. Run `closure-sixth`
-reached the ECO stage (`runs/closure-sixth.rst`). The ECO stage's
-routing session on 4 threads has not run to its end on release 1.2, so
-whether it fits in the machine's memory is open. That miss and the ECO
-routing case, which does not reproduce DRT-1231 on its small window, stand
-in `signoff/pending`. The closing run, the release run and the hand-off
-views of release 1.2 are still to come, and so are the power, IR drop and
-timing figures of its layout. The signoff rtl check has not yet run without
-the `[[retimed]]` entry. One shift mode hold path misses by 10.23 ps at SS
-on the global routes of `closure-sixth`, which stands in `signoff/pending`.
+Open for release 1.2: the closing run and the release run on the
+hand-off views of run `closure-sixth`, and the release note. Run
+`closure-sixth` has its final database, and its `signoff run` failed the
+rtl and rebuilt checks and passed the other 27 (`runs/closure-sixth.rst`). Its ECO stage's routing
+session ran to its end on 4 threads at 41.4 GB, so the memory question of
+`sync-lock-first` is settled for a machine with nothing else running. The
+ECO routing case, which does not reproduce DRT-1231 on its small window,
+stands in `signoff/pending`. The flow's own shift mode reports on the ECO
+database read two chain inputs from scan ports 4.88 ps short of hold at FF
+and 1.05 ps at SS, where `signoff` reads the same paths at +28.0 and +21.4
+ps (`doc/flow.rst`, Known weaknesses).
 
 The credits run's failure with `+seed=3` came from the bench. It gave
 `link_up` 300 cycles to fall after the switch to the far die, and with that
