@@ -89,7 +89,7 @@ Release 1.2 so far, on the RTL of commit `f1c9d01`:
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 98.8% and 98.7% | 98.8% and 98.7% | `signoff run --only coverage` |
 | Synthesized cells | | 116,396 | 124,630 | run `closure-sixth` |
-| Layout | every target of release 1.1 | met (`closure-fifth`) | routed with no violation; ECO stage, final database and sign-off not reached | run `closure-sixth` |
+| Layout | every target of release 1.1 | met (`closure-fifth`) | final database; setup +9.9 ps at SS, hold +5.7 ps at FF; `signoff run` failed rtl and rebuilt, passed the other 27 | run `closure-sixth` |
 
 The release 1.1 figures of the first three rows come from the same sweep run
 on release 1.1's RTL, and those of the receive pool and the diagnostic word
