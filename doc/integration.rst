@@ -353,7 +353,8 @@ A group reset drops the alignment of all eight lanes and lowers ``link_up``.
 you must clear the fabric's own transmit and receive credit state whenever
 you assert it. While a reset is asserted no port takes a transfer. ``rst_n``
 is released internally at the second rising edge of ``core_clk`` after it
-rises, and from that edge the ports take transfers again.
+rises. A receive credit pulse at that edge or before it is ignored. From the
+third rising edge the ports take transfers and receive credit pulses count.
 
 From release 1.2 each lane finds its block boundary from the sync word at any
 bit offset. A lane is frame-locked within ``4 * METAFRAME_LENGTH + 8`` blocks

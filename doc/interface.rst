@@ -185,7 +185,8 @@ The fabric gives the bridge credits on ``rx_credit_valid`` and
 ``rx_credit_channel``. The bridge starts with none after reset and holds at
 most 15 per channel. A pulse that would take a channel above 15 is ignored.
 Pulses in reset are ignored. ``rst_n`` is released internally at the second
-rising edge of ``core_clk`` after it rises. From that edge the ports take
+rising edge of ``core_clk`` after it rises. A receive credit pulse at that
+edge or before it is ignored. From the third rising edge the ports take
 transfers and receive credit pulses count.
 
 Configuration commands

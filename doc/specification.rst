@@ -754,8 +754,8 @@ No port accepts a transfer while the logic behind it is in reset:
 ``s_tx_tready``, ``m_rx_tvalid`` and ``tx_credit_valid`` are gated by the
 asynchronously asserted reset, and ``rx_credit_valid`` is ignored. ``rst_n``
 is released internally at the second rising edge of ``core_clk`` after it
-rises. From that edge the ports take transfers and receive credit pulses
-count.
+rises. A receive credit pulse at that edge or before it is ignored. From the
+third rising edge the ports take transfers and receive credit pulses count.
 
 Size
 ----
