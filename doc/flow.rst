@@ -155,8 +155,9 @@ beside the router, and runs the routing session on 4 threads. In run
 session with 4.2 GB, and the router, at 42.6 GB in its fourth iteration, was
 killed for memory. Alone on 8 threads it then passed 44 GB in that
 iteration, whose workers follow the guides, and was stopped again. On 4
-threads, alone on the machine, it ran to its end in run ``closure-sixth``
-in 2 hours 2 minutes at a peak of 41.4 GB, with at least 6.5 GB left free.
+threads, alone on the machine, it ran to its end in runs ``closure-sixth``
+and ``closure-seventh`` in 2 hours 2 minutes and 1 hour 3 minutes, both at a
+peak of 41.4 GB.
 
 Once the routing session has ended and freed its memory, the router's rule
 checker (``drt::check_drc``) looks at the boxes around the rerouted nets in
@@ -302,15 +303,18 @@ Known weaknesses
   about 35 minutes, and the stage took 82 minutes in all. In run
   ``closure-sixth`` the stage took 2 hours 58 minutes for 69 nets, of which
   the routing session on 4 threads took 2 hours 2 minutes and 33 minutes
-  of pin access before it.
+  of pin access before it. In run ``closure-seventh`` the same 69 nets took
+  89 minutes, of which the routing session took 1 hour 3 minutes, and the
+  cause of the difference is not known.
 * The routing session's search for nets that could meet DRT-1231 reads only
   each pin's preferred access point, assumes that a wire which the router
   ended inside a routing cell ends on an access point, and looks at cell
   pins only, neither at macro pins nor at ports. It has run on a small
   window of the release 1.1 database (``tests/cases/eco_route``) and, with
   macro pins still in, in the ECO stage of run ``sync-lock-first``, whose
-  router ran out of memory. In run ``closure-sixth`` it routed 18 nets again
-  for their pin access, and the session routed clean with no DRT-1231.
+  router ran out of memory. In runs ``closure-sixth`` and
+  ``closure-seventh`` it routed 18 nets again for their pin access, and the
+  session routed clean with no DRT-1231.
 * Global routing repairs hold with both corners in one session on the
   estimated wires, where the align paths read 16 ps better than in a session
   of the fast corner alone; the ECO stage then repairs what is left.
@@ -324,7 +328,8 @@ Known weaknesses
   run ``closure-sixth`` they read the chain inputs from ``scan_in[6]`` and
   ``scan_in[3]`` at -4.88 ps at FF and -1.05 ps at SS, where the timing
   check of ``signoff`` reads the same paths at +28.0 and +21.4 ps at SS and
-  no shift hold under +5.7 ps at FF. A miss in these reports therefore does
+  no shift hold under +5.7 ps at FF. Run ``closure-seventh`` gave the same
+  figures in these reports. A miss in these reports therefore does
   not show a sign-off miss, and the reverse has not been measured.
 * The transmit link RAM reads and their refill logic are unreachable under
   the credit rules, and ``tx_queue`` and ``rx_queue`` carry two copies of one

@@ -227,6 +227,19 @@ folder gives the report lines and what followed from it.
      - 0
      - 0 after detailed routing
      - 20,077.3 (global routing)
+   * - ``closure-seventh``
+     - ``f1c9d01``, release 1.2's RTL from an empty folder; closing run
+       ``69edaa1``
+     - ``make signoff``, SIGNOFF PASS, every own check passing
+     - +9.9 (setup met); receive pins +128.3
+     - 0.0
+     - +5.7 (FF; +21.4 at SS)
+     - 0
+     - 0
+     - 20,079.8
+
+Release 1.2 is commit ``69edaa1``, with the layout of run
+``closure-seventh``. ``release-1.2.rst`` is its release note.
 
 Release 1.1 is commit ``2a20b71``, with the layout of run
 ``closure-fifth``. ``release-1.1.rst`` is its release note.
@@ -235,6 +248,7 @@ Release 1.0 is commit ``dd3bd9f``, with the layout of run
 ``closure-fourth``. ``release-1.0.rst`` is its release note.
 
 The per-lane skew report that chip integration receives is
+``closure-seventh-lane-skew.rst`` for run ``closure-seventh``,
 ``closure-fifth-lane-skew.rst`` for run ``closure-fifth``,
 ``closure-fourth-lane-skew.rst`` for run ``closure-fourth``,
 ``closure-second-lane-skew.rst`` for runs ``closure-second`` and
