@@ -10,73 +10,63 @@ calendar on every control word. The block is one flat level, `ilkn_bridge`,
 built in ASAP7 for an 889 ps core clock with 18 SRAM macros, in the modes
 `func` and `shift`.
 
-<img src="runs/closure-fifth.png" width="220" alt="Routed ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
+<img src="runs/closure-seventh.png" width="220" alt="Final ilkn_bridge: transmit banks north, receive banks south, logic band between, M7 bands shown as blockages">
 
-**Release 1.1** is commit `2a20b71`, and its note is
-`runs/release-1.1.rst`. Its closing run (run `closure-fifth`, `make signoff`
-from a clean checkout of commit `b412845`) ended **SIGNOFF PASS**: every
-check of the `signoff` command passed, inside the frozen outline of 257.256
-by 333.18 um, with timing met at every corner in both modes, and every check
-of the project's own passed. `signoff run --release` on that build ended
-SIGNOFF PASS too. Release 1.1 builds the receive capture and the forwarded
-clocks at their cause. Release 1.0 is commit `dd3bd9f` (run
-`closure-fourth`), and its note is `runs/release-1.0.rst`.
+**Release 1.2** is commit `69edaa1`, and its note is
+`runs/release-1.2.rst`. Its closing run (run `closure-seventh`, `make
+signoff` on that commit from an empty build folder) ended **SIGNOFF PASS**:
+every check of the `signoff` command passed, inside the frozen outline of
+257.256 by 333.18 um, with timing met at every corner in both modes, and
+every check of the project's own passed. `signoff run --release` on that
+build, alone on the machine afterwards, ended SIGNOFF PASS too. The RTL is
+frozen at commit `f1c9d01`.
 
-**Release 1.2 is in progress** and not yet signed off. It is the first
-functional change on the released block. Each receive lane now takes word
-lock from the sync word, compared at every bit offset in both polarities,
-instead of from 64 valid headers, which idle lanes also show at false
-offsets. Bring-up at the default metaframe of 2,048 blocks takes at most 4.0
-metaframes to frame lock and 5.0 to `link_up` from any offset, against up to
-49 and 50 in release 1.1 (`make bringup-sweep`). The transmit lanes register
-their word's ones count, so the rtl check no longer needs a `[[retimed]]`
-entry for the running disparity. The receive reserve resets to 73 blocks,
-derived at one-beat bursts with the far die's transmit pipeline and burst
-former (specification, Receive reserve), where 60 let a far die that obeys
-the stop bit overrun the receive pool. The first diagnostic word after a
-reset or a CONTROL write carries all ones, and a CONTROL write that keeps the
-framing in place keeps its metaframe's CRC32. The RTL is frozen at commit
-`f1c9d01`. Run `closure-sixth` laid it out from an empty folder to the
-final database, the GDS and the views (`runs/closure-sixth.rst`). Its
-`signoff run` ended SIGNOFF FAIL on two checks. The rebuilt check found the
-committed hand-off views to be release 1.1's, and this build's views are now
-in `handoff/`. The rtl check found 6,403 registers whose next states differ
-from the RTL, a failure whose cause is not traced and which stands in
-`signoff/pending`. The closing run and the release run are still to come.
+Release 1.2 is the first functional change on the released block. Each
+receive lane takes word lock from the sync word, compared at every bit
+offset in both polarities, so bring-up at the default metaframe of 2,048
+blocks takes at most 4.0 metaframes to frame lock and 5.0 to `link_up` from
+any offset. The receive reserve resets to 73 blocks, derived at one-beat
+bursts with the far die's transmit pipeline and burst former (specification,
+Receive reserve). The first diagnostic word after a reset or a CONTROL write
+carries all ones, and a CONTROL write that keeps the framing in place keeps
+its metaframe's CRC32.
+
+Release 1.1 is commit `2a20b71` (run `closure-fifth`) and release 1.0
+commit `dd3bd9f` (run `closure-fourth`). Their notes are
+`runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 ## Targets and results
 
-Figures come from run `closure-fifth`, the closing run of release 1.1,
-unless another run is named. Figures that rest on the typical-only SRAM
-timing model or on the abstract macro views are marked as estimates. The
-table after it gives what release 1.2's RTL and bench have reached so far.
+Figures come from run `closure-seventh`, the closing run of release 1.2.
+Figures that rest on the typical-only SRAM timing model or on the abstract
+macro views are marked as estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, extracted, worst +12.4 ps at SS | `closure-fifth` |
-| Hold | 8 ps uncertainty, SS and FF | met in func and shift at every corner, worst +4.5 ps at FF | `closure-fifth` |
-| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | from 12.1 ps before to 9.2 ps after at SS, port checks met at every corner | `make lane-skew`, `closure-fifth` |
-| Per-lane receive spread | 50 ps at SS and FF | 12.6 ps worst (lane 1, SS) | `make lane-skew`, `closure-fifth` |
-| Per-lane transmit spread | 50 ps at SS and FF | 12.2 ps worst (lane 5, SS) | `make lane-skew`, `closure-fifth` |
-| Receive pins | setup and hold at least 100 ps at SS, TT and FF | setup and hold at least +130.0 and +129.2 ps at SS, +143.0 and +131.8 at TT, +148.8 and +132.1 at FF | `make receive-pins` on the build of `closure-fifth` |
-| core_clk insertion | 350 ps | 317.1 ps at SS, 225.9 ps at FF | `make clock-report`, `closure-fifth` |
-| core_clk skew | 80 ps | 65.3 ps at SS, 52.7 ps at FF | `make clock-report`, `closure-fifth` |
-| Outline | die at most 85,720 um2, 1.3 to 1 | 257.256 by 333.18 um, 85,713 um2 | `closure-fifth` |
-| Utilization | 53% routed | 51.08% | `make area-report`, `closure-fifth` |
-| SLVT share | at most 32% of cells | 2.40% | `make area-report`, `closure-fifth` |
-| Static IR drop | 3% per rail | 2.45% worst rail, 17.1 mV (estimate) | `closure-fifth` |
-| Electrical | Liberty's and the SDC's limits | met | `closure-fifth` |
-| Throughput, each direction | a beat on 90% of cycles | 92% transmit, 92% receive | `closure-fifth` bench |
-| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over 40 events on 8 lanes and 3 calendar pages | `make xoff-latency`, `closure-fifth` |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.7% of branches | `closure-fifth` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | `closure-fifth` |
-| Planned size | 50,000 placed instances | 119,240 cells at 48 channels; the specification's section Size corrects the plan | `closure-fifth` |
-| Power | | 232.1 mW on the workload, 23.6 mW of it in the clock (estimates) | `closure-fifth` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass; every own check passes | `closure-fifth` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | setup met in func and shift at SS, TT and FF, extracted, worst +9.9 ps at SS | `closure-seventh` |
+| Hold | 8 ps uncertainty, SS and FF | met in func and shift at every corner, worst +5.7 ps at FF | `closure-seventh` |
+| Transmit lanes against `tx_clk` | change within 70 ps of the falling edge | from 15.4 ps before to 8.2 ps after at SS, port checks met at every corner | `make lane-skew`, `closure-seventh` |
+| Per-lane receive spread | 50 ps at SS and FF | 11.2 ps worst (lane 0, SS) | `make lane-skew`, `closure-seventh` |
+| Per-lane transmit spread | 50 ps at SS and FF | 9.8 ps worst (lane 0, SS) | `make lane-skew`, `closure-seventh` |
+| Receive pins | setup and hold at least 100 ps at SS, TT and FF | setup and hold at least +128.3 and +132.4 ps at SS, +141.2 and +134.6 at TT, +147.8 and +134.4 at FF | `make receive-pins`, `closure-seventh` |
+| core_clk insertion | 350 ps | 317.3 ps at SS, 222.3 ps at FF | `make clock-report`, `closure-seventh` |
+| core_clk skew | 80 ps | 61.7 ps at SS, 46.9 ps at FF | `make clock-report`, `closure-seventh` |
+| Outline | die at most 85,720 um2, 1.3 to 1 | 257.256 by 333.18 um, 85,713 um2 | `closure-seventh` |
+| Utilization | 53% routed | 52.21% | `make area-report`, `closure-seventh` |
+| SLVT share | at most 32% of cells | 2.25% | `make area-report`, `closure-seventh` |
+| Static IR drop | 3% per rail | 2.31% worst rail, 16.2 mV (estimate) | `closure-seventh` |
+| Electrical | Liberty's and the SDC's limits | met | `closure-seventh` |
+| Throughput, each direction | a beat on 90% of cycles | 92.8% transmit, 92.7% receive | `closure-seventh` bench |
+| XOFF bound | next grant blocked within 20 cycles | 11 cycles, worst over 40 events on 8 lanes and 3 calendar pages | `make xoff-latency`, `closure-seventh` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.7% of branches | `closure-seventh` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 | `closure-seventh` |
+| Planned size | 50,000 placed instances | 127,639 cells at 48 channels; the specification's section Size corrects the plan | `make area-report`, `closure-seventh` |
+| Power | | 235.0 mW on the workload, 23.7 mW of it in the clock (estimates) | `closure-seventh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; every own check passes | `closure-seventh` |
 
-Release 1.2 so far, on the RTL of commit `f1c9d01`:
+Release 1.2 against release 1.1:
 
-| Target | Specification | Release 1.1 | Release 1.2 so far | Run |
+| Target | Specification | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Frame lock from any bit offset, 2,048 blocks | 6 metaframes | 49.0 metaframes | 3.9994 metaframes | `make bringup-sweep` |
 | `link_up` from any bit offset, 2,048 blocks | 7 metaframes | 50.0 metaframes | 4.9975 metaframes | `make bringup-sweep` |
@@ -84,17 +74,15 @@ Release 1.2 so far, on the RTL of commit `f1c9d01`:
 | Bench bring-up run | 6 and 7 metaframes | 34.0 and 35.0, a miss | 3.999 and 4.997 | bench run `bringup` |
 | Receive pool at one-beat bursts, far die obeying the stop bit | no overflow | reserve 60: the pool overran in round 3, DISCARD_COUNT 2 | reserve 73: least free count 11 | bench run `credits` |
 | First diagnostic word after a reset or CONTROL write | all ones | `0000_0000` | `FFFF_FFFF` at all 9 writes of the restart sweep | bench runs `bringup` and `config` |
-| Throughput at 2,048 blocks | a beat on 90% of cycles | 92.8% and 92.6% with `+metaframe=2048` (bench guide of release 1.1) | 92.8% transmit, 92.7% receive | bench run `workload` |
 | Running disparity | every bit changes | bit 3 of six lanes never changed (run `route-second`) | -127 and +64 reached on every lane | bench run `saturation` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 98.8% and 98.7% | 98.8% and 98.7% | `signoff run --only coverage` |
-| Synthesized cells | | 116,396 | 124,630 | run `closure-sixth` |
-| Layout | every target of release 1.1 | met (`closure-fifth`) | final database; setup +9.9 ps at SS, hold +5.7 ps at FF; `signoff run` failed rtl and rebuilt, passed the other 27 | run `closure-sixth` |
 
 The release 1.1 figures of the first three rows come from the same sweep run
 on release 1.1's RTL, and those of the receive pool and the diagnostic word
 from the bench runs with the files of commit `2147513` (`tb/README.rst`,
-section Results).
+section Results). The release 1.2 figures of the sweep come from `make
+bringup-sweep` and those of the bench's bringup run from `signoff run`, both
+in run `closure-seventh`, and those of the other bench runs from
+`tb/README.rst`, section Results.
 
 `CHANNELS` is 48. No allowed setting comes near the planned 50,000
 instances; the specification's section Size gives the corrected figure and
@@ -127,27 +115,21 @@ then runs the whole `signoff run` and, beside it, the project's own checks
 and their failing cases. `make handoff` copies the small hand-off views into
 `handoff/`, which `signoff run` compares with each build.
 
-For release 1.1 the flow took 2 hours 48 minutes from synthesis to the final
-database on 8 threads, counted stage by stage from the stage logs of the
-build of run `closure-fifth`. Detailed routing took 53 minutes at a router
-peak of 38.2 GB, and the ECO stage 82 minutes at 39.6 GB, since its reroute
-loads every routed net. The closing run kept every flow stage and view and
-took 1 hour 14 minutes for the own checks and `signoff run`, at a peak of
-17.0 GB. In run `sync-lock-first` on release 1.2's RTL, detailed routing
-took 72 minutes at a router peak of 39.3 GB, and the ECO stage's router
-needed more than 44 GB on 8 threads, more than this 48 GB machine could give
-beside its other work. In run `closure-sixth` the flow took 3 hours 26
-minutes from synthesis to the end of the detailed routing stage, of which
-detailed routing took 2 hours 8 minutes at a router peak of 39.5 GB. Its ECO
-stage took 2 hours 58 minutes, with a routing session on 4 threads of 2
-hours 2 minutes at a peak of 41.4 GB, so it needs the machine to itself.
-`make signoff` then took about 1 hour 55 minutes for the final database,
-the GDS, the views, the own checks and `signoff run`.
-`doc/flow.rst` lists every target and the project's own checks.
+For release 1.2 the flow took 3 hours 24 minutes from synthesis to the final
+database on 8 threads in run `closure-seventh`, from an empty folder with
+the machine to itself. Detailed routing took 59 minutes at a router peak of
+39.3 GB, and the ECO stage 89 minutes, with a routing session on 4 threads
+at a peak of 41.4 GB, since its reroute loads every routed net. Give the ECO
+stage the machine to itself. `make signoff` then took 1 hour 3 minutes at a
+peak of 16.4 GB for the GDS, the views, the own checks and `signoff run`.
+The same flow took 1 hour 54 minutes in detailed routing and 2 hours 2
+minutes in the ECO's router in run `closure-sixth`, and the cause of the
+difference is not known. `doc/flow.rst` lists every target and the project's
+own checks.
 
 To rebuild a release, check out its commit, link `build/` to an empty folder
-and run `make signoff`. Release 1.1 is commit `2a20b71` and release 1.0
-commit `dd3bd9f`. Release 1.2 has no commit yet.
+and run `make signoff`. Release 1.2 is commit `69edaa1`, release 1.1 commit
+`2a20b71` and release 1.0 commit `dd3bd9f`.
 
 ## Corrections to the release 1.1 records
 
@@ -167,55 +149,48 @@ themselves stay as they were landed.
   The two runs shared no checkout, build folder or output folder. The
   release note put the cause in the command's register matching, but no run
   shows that, and the cause is not known. The release run that passed ran
-  alone afterwards, in the checkout and folders of the failed one. From
-  release 1.2 on, the release run gets an output folder of its own and runs
-  alone after the closing run.
+  alone afterwards, in the checkout and folders of the failed one.
 
 ## Closed and open
 
-Done for release 1.2 so far: the lane lock from the sync word with its
-false offsets stated (specification, Lane lock), the bench's twelfth run
-`bringup` at 2,048 blocks with an entry walk over every position of a sync
-block in both polarities, `make bringup-sweep` over all 67 offsets on every
-lane with the 64 and 4,095 block cases, a relock and a far die that ignores
-the stop bit, both run first on release 1.1's RTL, where they fail, the
-saturation run reaching -127 and +64 on every lane, the workload at 2,048
-blocks, `make receive-pins` for the receive pin slacks at SS, TT and FF in
-`make signoff`, a setup repair after the incremental global route, and an
-ECO routing session that works out every pin's access points, routes again
-the nets that DRT-1231 came from, and leaves no database behind when it
-fails. Since then the receive reserve is derived at one-beat bursts and
-resets to 73 blocks, the first diagnostic word after a reset or a CONTROL
-write carries all ones, the bench checks both at its ports (runs `credits`,
-`bringup` and `config`, each failing on the earlier files), its monitor
-locks its lanes from the sync word, and the RTL is frozen again at
-`f1c9d01`. The specification and the interface specification now state the
-top-up timing, the rotation pointer, a cut segment, queued blocks, a failed
-control word's burst bit, CONTROL writes with bursts in flight, the first
-checked diagnostic word, the five-metaframe timeout, closes, close control
-words and the resets as the design behaves.
+Closed by release 1.2 (run `closure-seventh`): the lane lock from the sync
+word with its false offsets stated (specification, Lane lock), the bench's
+twelfth run `bringup` at 2,048 blocks with an entry walk over every position
+of a sync block in both polarities, `make bringup-sweep` over all 67 offsets
+on every lane with the 64 and 4,095 block cases, a relock and a far die that
+ignores the stop bit, the saturation run reaching -127 and +64 on every
+lane, the workload at 2,048 blocks, the receive reserve of 73 blocks, the
+first diagnostic word after a reset or a CONTROL write, a CONTROL write that
+keeps the framing in place, the bench's link loss bound after a switch
+(`tb/README.rst`, Link loss after a switch, and `make link-loss-case`),
+`make receive-pins` for the receive pin slacks at SS, TT and FF, a setup
+repair after the incremental global route, and an ECO routing session that
+works out every pin's access points, routes again the nets that DRT-1231
+came from, and leaves no database behind when it fails. The bench checks the
+reserve and the diagnostic words at its ports (runs `credits`, `bringup` and
+`config`), each failing on the earlier files. The specification and the
+interface specification state the top-up timing, the rotation pointer, a cut
+segment, queued blocks, a failed control word's burst bit, CONTROL writes
+with bursts in flight, the first checked diagnostic word, the five-metaframe
+timeout, closes, close control words and the resets as the design behaves.
 
-Open for release 1.2: the closing run and the release run on the
-hand-off views of run `closure-sixth`, and the release note. Run
-`closure-sixth` has its final database, and its `signoff run` failed the
-rtl and rebuilt checks and passed the other 27 (`runs/closure-sixth.rst`). Its ECO stage's routing
-session ran to its end on 4 threads at 41.4 GB, so the memory question of
-`sync-lock-first` is settled for a machine with nothing else running. The
-ECO routing case, which does not reproduce DRT-1231 on its small window,
-stands in `signoff/pending`. The flow's own shift mode reports on the ECO
-database read two chain inputs from scan ports 4.88 ps short of hold at FF
-and 1.05 ps at SS, where `signoff` reads the same paths at +28.0 and +21.4
-ps (`doc/flow.rst`, Known weaknesses).
+Open for release 1.2:
 
-The credits run's failure with `+seed=3` came from the bench. It gave
-`link_up` 300 cycles to fall after the switch to the far die, and with that
-seed the switch keeps every lane's block boundary, so the lanes lose frame
-lock only at the fourth missed sync word, and `link_up` fell after 953
-cycles, as the specification's lane lock requires. The bench now derives its
-bound from that rule (1,103 cycles at 64 blocks), and the credits and
-far_die runs pass with seeds 1 to 6 (`tb/README.rst`, Link loss after a
-switch). `make link-loss-case` shows the bound failing a receiver that needs
-a fifth missed sync word.
+* `signoff/pending` holds the ECO routing case, which does not reproduce
+  DRT-1231 on its 40 by 40 um window. The case stays in
+  `tests/cases/eco_route`, outside the build and CI, and runs on the routed
+  database of release 1.1, commit `2a20b71`.
+* The integration notes still give the figures of release 1.1's layout (run
+  `closure-fifth`), such as the IR drop, the clock arrivals and the scan
+  chain lengths. Release 1.2's figures are in `runs/closure-seventh.rst`.
+* The rtl check of `signoff run` failed in run `closure-sixth`, with 6,403
+  registers whose next states differ from the RTL, and in the first release
+  run of release 1.1. Both times it ran beside other work. It passed on
+  release 1.2's RTL in run `closure-seventh` and on four databases of an
+  earlier rebuild of the same flow. The cause is not known.
+* The flow's own shift mode reports on the ECO database read two chain
+  inputs from scan ports short of hold, where `signoff` reads the same paths
+  with margin (`doc/flow.rst`, Known weaknesses).
 
 Closed by release 1.1 (run `closure-fifth`): the receive capture columns
 with their short clock path, the receive lanes sized by their slacks with
@@ -233,11 +208,13 @@ utilization, the SLVT share, clock pin slew and the stand-alone hand-off
 constraints, which give the sign-off port slacks within 0.5 ps in all 120
 comparisons (`make handoff-sdc-check`).
 
-For release 1.1 nothing was open in `signoff/pending`. Against release 1.0, setup slack fell
-by 2.3 to 2.7 ps at every corner, hold slack at FF by 0.4 ps and the IR drop
-rose by 0.05 points, all still within their limits, and the flow takes
-about an hour longer. `runs/release-1.1.rst` and `doc/flow.rst` list the
-known weaknesses.
+Against release 1.1, setup slack at SS fell from +12.4 to +9.9 ps, the
+worst receive pin setup from +130.0 to +128.3 ps and the earliest transmit
+data from 12.1 to 15.4 ps before the `tx_clk` falling edge, all still within
+their limits. The power estimate rose from 232.1 to 235.0 mW and the
+standard cells from 119,240 to 127,639. Hold at FF rose from +4.5 to +5.7
+ps, the IR drop fell from 2.45% to 2.31% and both spreads narrowed.
+`runs/release-1.2.rst` and `doc/flow.rst` list the known weaknesses.
 
 ## Documents
 
