@@ -1,5 +1,5 @@
 Run closure-seventh: release 1.2 rebuilt from an empty folder and signed off
-===========================================================================
+============================================================================
 
 The closing run of release 1.2. The build folder of run ``closure-sixth``
 was gone on a new machine, so ``make final`` rebuilt the layout of release
@@ -7,8 +7,10 @@ was gone on a new machine, so ``make final`` rebuilt the layout of release
 the flow scripts and constraints of ``closure-sixth``. ``make signoff
 JOBS=8 SIGNOFF_FLAGS=--record`` on commit ``69edaa1`` then kept every stage
 by the content hash of its inputs, built the GDS and the views, and ran the
-own checks and ``signoff run``. The commits since ``closure-sixth`` change
-documents and ``signoff/pending`` only. The picture shows the final database.
+own checks and ``signoff run``. Since the sign-off of ``closure-sixth`` on
+commit ``16f57ff``, the commits change documents, run records, the recorded
+figures, ``signoff/pending`` and the hand-off views, which are those that
+``closure-sixth`` built. The picture shows the final database.
 
 An earlier rebuild of the same flow, whose folder was lost before its
 closing run ended, served to find where the rtl failure of
@@ -82,10 +84,10 @@ check on 4 workers, and took 59 minutes and 1 hour 9 minutes.
 Sign-off
 --------
 
-``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` took 1 hour 3 minutes at a
-peak of 16.4 GB. ``signoff run -j 8 --record``, which it runs beside the own
-checks, passed every check, and the own checks all passed (``own checks:
-PASS``)::
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` took 1 hour 3 minutes, and
+its largest single process peaked at 16.4 GB. ``signoff run -j 8 --record``,
+which it runs beside the own checks, passed every check, and the own checks
+all passed (``own checks: PASS``)::
 
    PASS  electrical   13 of 13 items passed, 491 s
    PASS  slack        42 of 42 items passed, 496 s

@@ -120,12 +120,12 @@ database on 8 threads in run `closure-seventh`, from an empty folder with
 the machine to itself. Detailed routing took 59 minutes at a router peak of
 39.3 GB, and the ECO stage 89 minutes, with a routing session on 4 threads
 at a peak of 41.4 GB, since its reroute loads every routed net. Give the ECO
-stage the machine to itself. `make signoff` then took 1 hour 3 minutes at a
-peak of 16.4 GB for the GDS, the views, the own checks and `signoff run`.
-The same flow took 1 hour 54 minutes in detailed routing and 2 hours 2
-minutes in the ECO's router in run `closure-sixth`, and the cause of the
-difference is not known. `doc/flow.rst` lists every target and the project's
-own checks.
+stage the machine to itself. `make signoff` then took 1 hour 3 minutes, with
+its largest process at 16.4 GB, for the GDS, the views, the own checks and
+`signoff run`. The same flow took 1 hour 54 minutes in detailed routing and
+2 hours 2 minutes in the ECO's router in run `closure-sixth`, and the cause
+of the difference is not known. `doc/flow.rst` lists every target and the
+project's own checks.
 
 To rebuild a release, check out its commit, link `build/` to an empty folder
 and run `make signoff`. Release 1.2 is commit `69edaa1`, release 1.1 commit
