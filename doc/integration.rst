@@ -7,9 +7,10 @@ side faces east. These notes give what you need to place, supply, clock,
 reset, time and test it. The ports and registers are specified in the
 interface specification, and the design in the specification.
 
-Every figure below comes from the routed layout of run ``closure-fifth``,
-the closing run of release 1.1, unless another run is named. That run is
-laid out in the frozen outline of the specification (section Floorplan).
+Every figure below comes from run ``closure-seventh``, the closing run of
+release 1.2, and from its routed layout, whose views are in ``handoff/``.
+That layout lies in the frozen outline of the specification (section
+Floorplan).
 Figures marked *(estimate)* rest on the typical-only SRAM timing models or
 on the abstract macro views, which give the macros' timing, power and clock
 pins. Take the positions from the abstract of the pass that you integrate.
@@ -17,11 +18,10 @@ pins. Take the positions from the abstract of the pass that you integrate.
 Outline and pins
 ----------------
 
-The die of run ``closure-fifth`` is 257.256 um east-west by 333.18 um
-north-south. The core is 252.936 by 328.86 um, 2.16 um inside the die on
-every side. Coordinates are in um from the south-west corner of the die.
-Every signal pin is an M4 rectangle of 0.144 by 0.024 um on the die edge, on
-an M4 track.
+The die is 257.256 um east-west by 333.18 um north-south. The core is
+252.936 by 328.86 um, 2.16 um inside the die on every side. Coordinates are
+in um from the south-west corner of the die. Every signal pin is an M4
+rectangle of 0.144 by 0.024 um on the die edge, on an M4 track.
 
 The west edge holds the fabric streams, the credits, the status outputs, the
 clock, reset and test ports, from north to south at a pitch of 0.24 um,
@@ -128,9 +128,9 @@ Routing over the block
 
 The block routes signals on M1 to M7. Your bus may use the M7 bands that the
 block leaves open, 10 um wide every 30 um from x = 0, over the whole height
-of the block. On the die of run ``closure-fifth`` these are the nine bands
-from x = 0, 30, 60, 90, 120, 150, 180, 210 and 240 um, each 10 um wide. The
-abstract ``ilkn_bridge.lef`` has no M7 pin or obstruction inside them, and
+of the block. On this die these are the nine bands from x = 0, 30, 60, 90,
+120, 150, 180, 210 and 240 um, each 10 um wide. The abstract
+``ilkn_bridge.lef`` has no M7 pin or obstruction inside them, and
 the views stage refuses to write one that has. Everything of M7 outside the
 bands, and all of M1 to M6, belongs to the block.
 
@@ -153,18 +153,17 @@ horizontal straps, M1 and M2 rails, and an M5 grid over each macro.
    * - ``VDD``
      - 21.728 to 22.272, then every 30 um up to 231.728 to 232.272
 
-Feed every strap from your M8. The block's static IR drop in run
-``closure-fifth`` is 2.45% on VSS, its worst rail, and 2.33% on VDD
-*(estimate)*, against the 3% per rail that the specification gives the
-block, at the workload's power of 232.1 mW *(estimate)*. The power includes
-165.8 mW in the macros: their
-typical-only Liberty power plus the 6 mW for each ``fakeram_256x128`` and 3
-mW for each ``fakeregfile_128x64`` that the specification adds for their
-arrays. The sign-off configuration names no feed points, so the run fed
+Feed every strap from your M8. The block's static IR drop is 2.31% (16.2 mV)
+on VDD, its worst rail, and 2.25% on VSS *(estimate)*, against the 3% per
+rail that the specification gives the block, at the workload's power of
+235.0 mW *(estimate)*. The power includes 165.9 mW in the macros, which is
+their typical-only Liberty power plus the 6 mW for each ``fakeram_256x128``
+and 3 mW for each ``fakeregfile_128x64`` that the specification adds for
+their arrays. The sign-off configuration names no feed points, so the run fed
 each rail over the whole length of its M7 straps. Feed points further apart
 than that raise the block's own drop. Your grid's drop, from the supply down
 to the straps, adds to the block's. If the chiplet holds 3% per rail in all,
-about 0.5% of VSS and 0.6% of VDD remain for your grid and the package.
+about 0.69% of VDD and 0.75% of VSS remain for your grid and the package.
 
 Clocks
 ------
@@ -199,19 +198,19 @@ Each transmit group's output flops launch on the rising edge of
 The data of a group changes within 70 ps of that falling edge at the pins.
 With a 50% duty cycle on ``core_clk`` it is stable from 70 ps after one
 falling edge to 70 ps before the next, with the rising edge of ``tx_clk`` in
-the middle. At the block's pins the data changed from 12.1 ps before to 9.2
-ps after the falling edge at SS, and from 1.3 ps before to 8.5 ps after it
-at FF (run ``closure-fifth``, per-lane skew report).
+the middle. At the block's pins the data changes from 15.4 ps before to 8.2
+ps after the falling edge at SS, and from 3.3 ps before to 7.3 ps after it
+at FF (per-lane skew report).
 
 Receive data must be valid from 180 ps before to 180 ps after its group's
 ``rx_clk`` rising edge at the block's pins. The block captures it on that
 edge in a column of flops beside the pins.
 
-The latest ``core_clk`` register arrival is 317.1 ps after the pin at SS and
-225.9 ps at FF (run ``closure-fifth``, clock tree report). The arrivals at
-the registers and the macros' clock pins spread over 65.3 ps at SS and 52.7
-ps at FF *(estimate)*. At both corners the spread runs from the clock pin
-of receive bank 4's RAM to the latest register. Both corners meet the
+The latest ``core_clk`` register arrival is 317.3 ps after the pin at SS and
+222.3 ps at FF (clock tree report). The arrivals at the registers and the
+macros' clock pins spread over 61.7 ps at SS and 46.9 ps at FF
+*(estimate)*. At both corners the spread runs from the clock pin of the
+receive link RAM to the latest register. Both corners meet the
 specification's targets of 350 ps and 80 ps. The Liberty views carry these
 latencies in their arcs, so balance your clock tree to them.
 
@@ -273,8 +272,7 @@ A budget from the mean arrival counts from the register whose clock arrival
 lies nearest the mean of all the registers of that clock. The hand-off SDC
 gives it as plain input and output delays. Each budget is moved by that
 register's late arrival for ``-max`` and by its early arrival for ``-min``,
-which differ between the corners. On the layout of run ``closure-fifth``
-the arrivals are these.
+which differ between the corners. On this layout the arrivals are these.
 
 .. list-table::
    :header-rows: 1
@@ -285,28 +283,31 @@ the arrivals are these.
      - FF early (ps)
      - FF late (ps)
    * - ``core_clk``
-     - 240.542
-     - 281.706
-     - 167.788
-     - 196.724
+     - 247.674
+     - 290.750
+     - 173.283
+     - 202.550
    * - ``rx_clk_a``
-     - 165.205
-     - 196.281
-     - 115.514
-     - 135.991
+     - 165.053
+     - 195.290
+     - 114.273
+     - 133.814
    * - ``rx_clk_b``
-     - 149.024
-     - 177.775
-     - 100.354
-     - 117.849
+     - 149.183
+     - 177.293
+     - 100.582
+     - 117.919
    * - ``scan_clk`` (shift)
-     - 312.062
-     - 366.987
-     - 201.465
-     - 233.029
+     - 311.837
+     - 365.710
+     - 202.878
+     - 236.689
 
-So at SS a fabric input has ``-max 681.706`` and ``-min 240.542`` against
-``core_clk``, and a fabric output ``-max 78.294`` and ``-min -240.542``.
+So at SS a fabric input has ``-max 690.750`` and ``-min 247.674`` against
+``core_clk``, and a fabric output ``-max 69.250`` and ``-min -247.674``. At
+FF the same ports have ``-max 602.550`` and ``-min 173.283``, and
+``-max 157.450`` and ``-min -173.283``. These are the values of the
+hand-off SDC ``ilkn_bridge.func.sdc``.
 
 PHY
 ---
@@ -356,15 +357,14 @@ is released internally at the second rising edge of ``core_clk`` after it
 rises. A receive credit pulse at that edge or before it is ignored. From the
 third rising edge the ports take transfers and receive credit pulses count.
 
-From release 1.2 each lane finds its block boundary from the sync word at any
-bit offset. A lane is frame-locked within ``4 * METAFRAME_LENGTH + 8`` blocks
-of its first block at the pins after the later release of ``rst_n`` and its
-group's reset, and ``link_up`` rises within ``5 * METAFRAME_LENGTH + 16``
-blocks of the last lane's first block. At the default 2,048 blocks that is
+Each lane finds its block boundary from the sync word at any bit offset. A
+lane is frame-locked within ``4 * METAFRAME_LENGTH + 8`` blocks of its first
+block at the pins after the later release of ``rst_n`` and its group's
+reset, and ``link_up`` rises within ``5 * METAFRAME_LENGTH + 16`` blocks of
+the last lane's first block. At the default 2,048 blocks that is
 about 43,000 core cycles (38 us). ``make bringup-sweep`` measured at most
-3.9994 and 4.9975 metaframes over every offset on every lane. Release 1.1
-took up to 49 and 50 metaframes in the same sweep, so you need not shorten
-the metaframe for bring-up any more.
+3.9994 and 4.9975 metaframes over every offset on every lane, so you need
+not shorten the metaframe for bring-up.
 
 Test
 ----
@@ -379,10 +379,13 @@ and opens every clock gate. Hold both low in functional use.
 
    * - Chain
      - Functional clock
-     - Flops (run ``closure-fifth``)
-   * - 0 to 5
+     - Flops
+   * - 0 to 4
      - ``core_clk``
-     - 3,317 each
+     - 3,427 each
+   * - 5
+     - ``core_clk``
+     - 3,424
    * - 6
      - ``rx_clk_a``
      - 1,230
@@ -393,11 +396,13 @@ and opens every clock gate. Hold both low in functional use.
 The chains are stitched by location after placement, and each is reordered
 by clock leaf once the clock tree is built. The ASAP7 scan flop
 has only an inverting output, and each chain inverts once at every flop. So
-chains 0 to 5 return their scan input inverted after 3,317 shift cycles, and
-chains 6 and 7 return it as it went in after 1,230. Reset synchronizers are
-not scanned. The chain order of a build is in ``scan_chains.order`` of its build
-folder, and ``make scan-shift`` shifts a pattern through every chain of the
-final netlist.
+chains 0 to 4 return their scan input inverted after 3,427 shift cycles,
+chain 5 returns it as it went in after 3,424, and chains 6 and 7 return it
+as it went in after 1,230. Reset synchronizers are not scanned. The chain
+order of a build is in ``scan_chains.order`` of its build folder, and ``make
+scan-shift`` shifts a pattern through every chain of the final netlist. On
+this layout it shifted all 23,019 flops in 3,683 cycles and found no wrong
+bit.
 
 Views
 -----
@@ -455,6 +460,5 @@ gated registers untimed. Free ``scan_en`` after you read the file
 sessions with only the Liberty views, the netlist and the SPEF, and compares
 the worst setup and hold slack of every port group with a flow session that
 reads the sign-off constraints on the same layout, in both modes at SS and
-FF. It fails on any difference above 0.5 ps. On the layout of run
-``closure-fifth`` all 120 comparisons agreed, the largest difference being
-0.001 ps.
+FF. It fails on any difference above 0.5 ps. On this layout all 120
+comparisons agreed, the largest difference being 0.001 ps.

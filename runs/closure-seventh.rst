@@ -188,7 +188,6 @@ What failed or went unchecked
 * No check failed. ``signoff run --release -j 12`` on this build, alone on
   the machine after the closing run, ended SIGNOFF PASS with 30 checks
   (rtl 2,269 s, record 23 of 23).
-* The integration notes were not brought up to this run's figures.
 * ``signoff/pending`` keeps one row of the project's own, the ECO routing
   case, which does not reproduce DRT-1231 on its window of
   release 1.1's routed database and runs outside CI.

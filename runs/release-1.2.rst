@@ -158,10 +158,6 @@ weaknesses:
 
 * ``signoff/pending`` holds the ECO routing case, which does not reproduce
   DRT-1231 on its 40 by 40 um window of release 1.1's routed database.
-* The integration notes still give the figures of release 1.1's layout (run
-  ``closure-fifth``), among them the IR drop, the clock arrivals and the
-  scan chain lengths. This release's figures are in
-  ``runs/closure-seventh.rst``.
 * The rtl check of ``signoff run`` failed in run ``closure-sixth``, with
   6,403 registers whose next states differ from the RTL, and in the first
   release run of release 1.1. Both times it ran beside other work. It passed

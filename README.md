@@ -180,9 +180,6 @@ Open for release 1.2:
   DRT-1231 on its 40 by 40 um window. The case stays in
   `tests/cases/eco_route`, outside the build and CI, and runs on the routed
   database of release 1.1, commit `2a20b71`.
-* The integration notes still give the figures of release 1.1's layout (run
-  `closure-fifth`), such as the IR drop, the clock arrivals and the scan
-  chain lengths. Release 1.2's figures are in `runs/closure-seventh.rst`.
 * The rtl check of `signoff run` failed in run `closure-sixth`, with 6,403
   registers whose next states differ from the RTL, and in the first release
   run of release 1.1. Both times it ran beside other work. It passed on
